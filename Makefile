@@ -123,7 +123,7 @@ $(REPORTS)/6_cts_clocks_%.txt: $(BUILD_DIR)/6_cts.odb flow/clock_report.tcl
 $(STAMPS)/route.sum: $(BUILD_DIR)/6_cts.odb FORCE
 	$(call checksum,,$(BUILD_DIR)/6_cts.odb $(SDC_SOURCES) flow/setup.tcl flow/route.tcl)
 
-$(BUILD_DIR)/7_route.odb: $(STAMPS)/route.sum $(REPORTS)/6_cts_clocks_slow.txt $(REPORTS)/6_cts_clocks_fast.txt
+$(BUILD_DIR)/7_route.odb: $(STAMPS)/route.sum
 	@echo "Routing"
 	$(OPENROAD) flow/route.tcl > $(LOGS)/7_route.log 2>&1 || { tail -20 $(LOGS)/7_route.log; exit 1; }
 

@@ -13,8 +13,8 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
 
-# Route globally, and stop on any overflow
-pin_access
+# Route globally, and stop on any overflow. Pin access is left to the detailed router, which
+# computes it again in any case (13 minutes at this size).
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_congestion.rpt -verbose
 step_done "Global routing"
 
@@ -46,7 +46,7 @@ step_done "Fill"
 write_db $build_dir/7_1_global_route.odb
 
 # Route in detail
-detailed_route -output_drc $report_dir/7_route_drc.rpt -output_maze $build_dir/7_route_maze.log \
+detailed_route -output_drc $report_dir/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 step_done "Detailed routing"
 
