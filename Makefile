@@ -19,7 +19,7 @@ VIEWS := $(BUILD_DIR)/views
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 
 .PHONY: synth floorplan scan slices global-place place check-global-place check-floorplan early ci clean FORCE
-.PHONY: cts route final views gds lef liberty netlist spef sdc
+.PHONY: cts global-route route final views gds lef liberty netlist spef sdc
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -28,6 +28,7 @@ slices: $(BUILD_DIR)/4_slices.odb
 global-place: $(BUILD_DIR)/5_1_global_place.odb
 place: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place.png
 cts: $(BUILD_DIR)/6_cts.odb $(REPORTS)/6_cts_clocks_slow.txt $(REPORTS)/6_cts_clocks_fast.txt
+global-route: $(BUILD_DIR)/7_1_global_route.odb
 route: $(BUILD_DIR)/7_route.odb
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 views: gds lef liberty netlist spef sdc
@@ -119,13 +120,21 @@ $(REPORTS)/6_cts_clocks_%.txt: $(BUILD_DIR)/6_cts.odb flow/clock_report.tcl
 	  grep -E "insertion|ahead|FAIL|Clock report" $(LOGS)/6_cts_clocks_$*.log | tee $@.new; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
-# Global and detailed routing
-$(STAMPS)/route.sum: $(BUILD_DIR)/6_cts.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/6_cts.odb $(SDC_SOURCES) flow/setup.tcl flow/route.tcl)
+# Global routing and fill
+$(STAMPS)/global_route.sum: $(BUILD_DIR)/6_cts.odb FORCE
+	$(call checksum,,$(BUILD_DIR)/6_cts.odb $(SDC_SOURCES) flow/setup.tcl flow/global_route.tcl)
+
+$(BUILD_DIR)/7_1_global_route.odb: $(STAMPS)/global_route.sum
+	@echo "Global routing"
+	$(OPENROAD) flow/global_route.tcl > $(LOGS)/7_1_global_route.log 2>&1 || { tail -20 $(LOGS)/7_1_global_route.log; exit 1; }
+
+# Detailed routing
+$(STAMPS)/route.sum: $(BUILD_DIR)/7_1_global_route.odb FORCE
+	$(call checksum,,$(BUILD_DIR)/7_1_global_route.odb flow/setup.tcl flow/detail_route.tcl)
 
 $(BUILD_DIR)/7_route.odb: $(STAMPS)/route.sum
-	@echo "Routing"
-	$(OPENROAD) flow/route.tcl > $(LOGS)/7_route.log 2>&1 || { tail -20 $(LOGS)/7_route.log; exit 1; }
+	@echo "Detailed routing"
+	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/7_route.log 2>&1 || { tail -20 $(LOGS)/7_route.log; exit 1; }
 
 # Final database and DEF
 $(STAMPS)/final.sum: $(BUILD_DIR)/7_route.odb FORCE

@@ -1,4 +1,4 @@
-# Routing
+# Global routing and fill
 source [file dirname [info script]]/setup.tcl
 read_db $build_dir/6_cts.odb
 set block [ord::get_db_block]
@@ -45,17 +45,3 @@ global_connect
 step_done "Fill"
 write_db $build_dir/7_1_global_route.odb
 
-# Route in detail
-detailed_route -output_drc $report_dir/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-step_done "Detailed routing"
-
-# Check antennas and opens
-check_antennas -report_file $report_dir/7_route_antennas.txt
-if {![design_is_routed]} {
-  error "the design has unrouted nets"
-}
-global_connect
-report_design_area
-
-write_db $build_dir/7_route.odb
