@@ -4,10 +4,14 @@ include = "signoff/erding_sfp.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The build folder can be moved with -D build=FOLDER
+[vars]
+build = "build/erding_sfp"
+
 [files]
-synth = "build/erding_sfp/synth.v"
-odb = "build/erding_sfp/final.odb"
-gds = "build/erding_sfp/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,114 @@
+# Timing ECO on the routed database
+source [file dirname [info script]]/setup.tcl
+read_db $build_dir/7_route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFHx3* SDFHx4*}
+set_dont_use $dont_use
+
+# Extract the routed wires at both corners
+# The kit has one set of extraction rules, so both corners read the same parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/7_route.spef
+read_spef -corner slow $build_dir/7_route.spef
+read_spef -corner fast $build_dir/7_route.spef
+step_done "Extraction"
+
+# Report timing before the ECO
+proc report_slack {stage} {
+  set wns [sta::worst_slack -max -corner slow]
+  set tns [sta::total_negative_slack -max -corner slow]
+  set hold_wns [sta::worst_slack -min -corner fast]
+  set hold_tns [sta::total_negative_slack -min -corner fast]
+  puts [format "%s: SS setup WNS %.1f ps, TNS %.1f ps; FF hold WNS %.1f ps, TNS %.1f ps" \
+    $stage $wns $tns $hold_wns $hold_tns]
+  return [list $wns $tns $hold_wns $hold_tns]
+}
+set before [report_slack "Routed"]
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $report_dir/7_2_eco_before_endpoints.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $report_dir/7_2_eco_before_hold_endpoints.txt
+
+# Record every cell's master and place, to find what the repair touches
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair setup, then hold, with the fill taken out to free the sites
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -max_utilization 80
+step_done "Setup repair"
+repair_timing -hold -hold_margin 5 -max_utilization 80
+step_done "Hold repair"
+detailed_placement
+optimize_mirroring
+
+# Strip the wires of every net on a new, resized or moved cell, so the router connects its pins
+# anew. The router keeps existing wires as they are, so a net whose pins moved would stay open.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Nets to route again: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $report_dir/7_2_eco_congestion.rpt
+step_done "Incremental global routing"
+
+# Fill the rows again and route the touched nets
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement -prefix FILLER_ $fillers
+check_placement -verbose
+global_connect
+detailed_route -output_drc $report_dir/7_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+step_done "Detailed routing"
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+global_connect
+write_db $build_dir/7_2_eco.odb
+
+# Report timing after the ECO on fresh parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/7_2_eco.spef
+read_spef -corner slow $build_dir/7_2_eco.spef
+read_spef -corner fast $build_dir/7_2_eco.spef
+set after [report_slack "After the ECO"]
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $report_dir/7_2_eco_endpoints.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $report_dir/7_2_eco_hold_endpoints.txt
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew capacitance fanout} > $report_dir/7_2_eco_paths.txt
+set summary [open $report_dir/7_2_eco_summary.txt w]
+foreach label {before after} {
+  lassign [set $label] wns tns hold_wns hold_tns
+  puts $summary [format "%s_ss_setup_wns_ps %.1f" $label $wns]
+  puts $summary [format "%s_ss_setup_tns_ps %.1f" $label $tns]
+  puts $summary [format "%s_ff_hold_wns_ps %.1f" $label $hold_wns]
+  puts $summary [format "%s_ff_hold_tns_ps %.1f" $label $hold_tns]
+}
+puts $summary "rerouted_nets [dict size $touched]"
+close $summary
