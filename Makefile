@@ -248,6 +248,21 @@ check-slvt:
 	if [ $$status -ne 0 ] || ! grep -q "^PASS SLVT" $(LOGS)/check_slvt.log; then echo "FAIL check-slvt"; exit 1; fi; \
 	echo "PASS check-slvt"
 
+# Run a layout check script with the given environment, show its progress and misses,
+# and fail unless it ends in a PASS line
+define layout_check
+	@mkdir -p $(LOGS)
+	@$(1) $(OPENROAD) flow/$(2).tcl > $(LOGS)/$(2).log 2>&1; status=$$?; \
+	grep -v "^\[INFO\|^\[WARNING STA-1140" $(LOGS)/$(2).log; \
+	if [ $$status -ne 0 ] || ! tail -1 $(LOGS)/$(2).log | grep -q "^PASS"; then echo "FAIL $(2)"; exit 1; fi
+endef
+
+# Slice registers beside their macros, by default on the final database
+.PHONY: check-slices
+check-slices:
+	@echo "Slice check on $(or $(CHECK_DB),$(BUILD_DIR)/final.odb)"
+	$(call layout_check,CHECK_DB=$(CHECK_DB) SLICES_LOG=$(SLICES_LOG),check_slices)
+
 # Scan shift simulation of the stitched netlist, by default the placed one
 # SCAN_NETLIST simulates another netlist against the chain lengths of CHECK_DB.
 .PHONY: scan-shift

@@ -1,0 +1,203 @@
+# Slice check
+source [file dirname [info script]]/setup.tcl
+set check_db $build_dir/final.odb
+if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
+  set check_db $::env(CHECK_DB)
+}
+set slices_log $build_dir/logs/4_slices.log
+if {[info exists ::env(SLICES_LOG)] && $::env(SLICES_LOG) ne ""} {
+  set slices_log $::env(SLICES_LOG)
+}
+
+proc give_up {message} {
+  puts "FAIL slices: $message"
+  exit 1
+}
+
+# Read the rule table and column figures from the slice script itself
+# They are taken from its top-level set commands, so the plan stays in that one file.
+set plan_script [file dirname [info script]]/slices.tcl
+set handle [open $plan_script]
+set plan {}
+set command ""
+foreach line [split [read $handle] \n] {
+  if {$command eq "" && [regexp {^\s*#} $line]} {
+    continue
+  }
+  append command $line \n
+  if {[info complete $command]} {
+    if {[regexp {^\s*set\s+(slice_registers|row_height|site_width|macro_halo|endcap_width|column_pitch)\s} $command match name]} {
+      dict set plan $name [lindex $command 2]
+    }
+    set command ""
+  }
+}
+close $handle
+foreach name {slice_registers row_height site_width macro_halo endcap_width column_pitch} {
+  if {![dict exists $plan $name]} {
+    give_up "$plan_script sets no $name"
+  }
+  set $name [dict get $plan $name]
+}
+puts "Slice plan from $plan_script: [llength $slice_registers] rules, column pitch $column_pitch um"
+
+# Set the band each slice may occupy beside its macro's pins
+# Two pins of a bus share a row at most, and they differ in parity, so slices.tcl moves a
+# register outward only past a cell placed before it. A tap or a register is narrower than a
+# column pitch, so the band is the halo, the end cap and five column pitches.
+set band [expr {$macro_halo + $endcap_width + 5 * $column_pitch}]
+puts [format "Band beside each macro: %.3f to %.3f um from its pin edge" $macro_halo $band]
+
+# Read the database and the counts that slices.tcl printed
+if {![file exists $check_db]} {
+  give_up "$check_db does not exist"
+}
+if {![file exists $slices_log]} {
+  give_up "$slices_log does not exist"
+}
+set logged {}
+set handle [open $slices_log]
+foreach {match count name} [regexp -all -inline -line {^Fixed ([0-9]+) registers beside (\S+)$} [read $handle]] {
+  dict set logged [string map {\\ ""} $name] $count
+}
+close $handle
+puts "Reading $check_db"
+read_db $check_db
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+
+# Index instances by plain name, and the bit indices of every register bus
+set instances {}
+set buses {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  dict set instances $name $inst
+  if {[regexp {^(.*)\[([0-9]+)\]_reg$} $name match bus bit]} {
+    dict lappend buses $bus $bit
+  }
+}
+
+set misses 0
+proc miss {message} {
+  global misses
+  puts "miss: $message"
+  incr misses
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] == 0} {
+  give_up "no $macro_master macros in $check_db"
+}
+
+# Judge each register of each rule beside each macro
+set total 0
+foreach inst $macros {
+  set macro_name [string map {\\ ""} [$inst getName]]
+  regsub {[^.]+\.[^.]+$} $macro_name {} prefix
+  set box [$inst getBBox]
+  set pins_east [expr {[$inst getOrient] eq "MY"}]
+  set count 0
+  set macro_misses $misses
+
+  foreach rule $slice_registers {
+    lassign $rule alternatives bus first_column
+    foreach alternative $alternatives {
+      if {[dict exists $instances "$prefix$alternative\[0\]_reg"]} {
+        break
+      }
+    }
+    set register_bus $prefix$alternative
+    if {![dict exists $instances "$register_bus\[0\]_reg"]} {
+      miss "$macro_name: no register of [join $alternatives { or }]"
+      continue
+    }
+    set previous_row -1
+    for {set bit 0} {[dict exists $instances "$register_bus\[$bit\]_reg"]} {incr bit} {
+      set flop [dict get $instances "$register_bus\[$bit\]_reg"]
+      set flop_name "$register_bus\[$bit\]"
+      set flop_box [$flop getBBox]
+      incr count
+
+      # Find the row of the macro pin
+      set pin [$inst findITerm "$bus\[$bit\]"]
+      if {$pin eq "NULL"} {
+        miss "$flop_name has no pin $bus\[$bit\] on its macro"
+        continue
+      }
+      set pin_box [$pin getBBox]
+      set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+      set row [expr {int(($pin_y - $core_bottom) / $row_height)}]
+      set row_y [ord::microns_to_dbu [expr {$core_bottom + $row * $row_height}]]
+
+      # Place the column for the bit's parity as slices.tcl does, before its outward moves
+      set offset [expr {$macro_halo + $endcap_width + ($first_column + $bit % 2) * $column_pitch}]
+      if {$pins_east} {
+        set column_x [expr {[ord::dbu_to_microns [$box xMax]] + $offset}]
+      } else {
+        set column_x [expr {[ord::dbu_to_microns [$box xMin]] - $offset - $column_pitch}]
+      }
+      set column_x [ord::microns_to_dbu [expr {$core_left + $site_width * round(($column_x - $core_left) / $site_width)}]]
+
+      # Judge status, row, side, band and order
+      if {[$flop getPlacementStatus] ni {FIRM LOCKED}} {
+        miss "$flop_name is [$flop getPlacementStatus], not fixed"
+      }
+      if {[$flop_box yMin] != $row_y} {
+        miss [format "%s lies in the row at %.3f um, its pin's row is at %.3f um" $flop_name \
+          [ord::dbu_to_microns [$flop_box yMin]] [ord::dbu_to_microns $row_y]]
+      }
+      if {$pins_east} {
+        set near [expr {[$flop_box xMin] - [$box xMax]}]
+        set far [expr {[$flop_box xMax] - [$box xMax]}]
+        set outward [expr {[$flop_box xMin] - $column_x}]
+      } else {
+        set near [expr {[$box xMin] - [$flop_box xMax]}]
+        set far [expr {[$box xMin] - [$flop_box xMin]}]
+        set outward [expr {$column_x - [$flop_box xMin]}]
+      }
+      if {$near < [ord::microns_to_dbu $macro_halo] || $far > [ord::microns_to_dbu $band]} {
+        miss [format "%s spans %.3f to %.3f um from its macro's pin edge, outside the band" $flop_name \
+          [ord::dbu_to_microns $near] [ord::dbu_to_microns $far]]
+      } elseif {$outward < 0} {
+        miss [format "%s lies %.3f um inside the column for its bit" $flop_name [ord::dbu_to_microns [expr {-$outward}]]]
+      }
+      if {[$flop_box yMin] < $previous_row} {
+        miss "$flop_name lies below the bit before it"
+      }
+      set previous_row [$flop_box yMin]
+    }
+
+    # Find bits beyond a gap, which the walk from bit 0 does not reach
+    if {[llength [dict get $buses $register_bus]] != $bit} {
+      miss "$register_bus has [llength [dict get $buses $register_bus]] registers, only bits 0 to [expr {$bit - 1}] follow each other"
+    }
+  }
+
+  # Compare with the count that slices.tcl fixed
+  if {![dict exists $logged $macro_name]} {
+    miss "$macro_name has no count in $slices_log"
+  } elseif {[dict get $logged $macro_name] != $count} {
+    miss "$macro_name has $count slice registers, slices.tcl fixed [dict get $logged $macro_name]"
+  }
+  set macro_misses [expr {$misses - $macro_misses}]
+  puts [format "%s: %d slice registers, %d %s" $macro_name $count $macro_misses [expr {$macro_misses == 1 ? "miss" : "misses"}]]
+  incr total $count
+}
+
+# Give the verdict
+puts "Slice registers: $total beside [llength $macros] macros"
+if {$total == 0} {
+  give_up "no slice registers found"
+}
+if {$misses > 0} {
+  puts "FAIL slices: $misses misses among $total slice registers"
+  exit 1
+}
+puts [format "PASS slices: %d registers beside %d macros, each in its pin's row inside the %.3f um band" $total [llength $macros] $band]
