@@ -263,6 +263,17 @@ check-slices:
 	@echo "Slice check on $(or $(CHECK_DB),$(BUILD_DIR)/final.odb)"
 	$(call layout_check,CHECK_DB=$(CHECK_DB) SLICES_LOG=$(SLICES_LOG),check_slices)
 
+# Feed points where the assumed M8 rails cross the M7 straps: written for sign-off's IR
+# analysis by feeds, judged against the database by check-feeds
+.PHONY: feeds check-feeds
+feeds:
+	@echo "Feed points from $(or $(CHECK_DB),$(BUILD_DIR)/final.odb)"
+	$(call layout_check,CHECK_DB=$(CHECK_DB) FEEDS_FILE=$(FEEDS_FILE) WRITE_FEEDS=1,check_feeds)
+
+check-feeds:
+	@echo "Feed point check on $(or $(CHECK_DB),$(BUILD_DIR)/final.odb)"
+	$(call layout_check,CHECK_DB=$(CHECK_DB) FEEDS_FILE=$(FEEDS_FILE),check_feeds)
+
 # Scan shift simulation of the stitched netlist, by default the placed one
 # SCAN_NETLIST simulates another netlist against the chain lengths of CHECK_DB.
 .PHONY: scan-shift

@@ -1,6 +1,6 @@
 # Erding-SFP sign-off
 
-include = "signoff/erding_sfp.limits.toml"
+include = ["signoff/erding_sfp.limits.toml", "signoff/erding_sfp.feeds.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
