@@ -148,6 +148,18 @@ foreach net_name [dict keys $rail_offsets] {
   puts "$net_name: [llength [dict get $listed $net_name]] feed points listed"
 }
 
+# Check that the sign-off configuration includes the default feed file
+set config signoff/$design.toml
+if {$feeds_file eq "signoff/$design.feeds.toml"} {
+  set include_line ""
+  set handle [open $config]
+  regexp -line {^include\s*=.*$} [read $handle] include_line
+  close $handle
+  if {[string first "\"$feeds_file\"" $include_line] < 0} {
+    miss "$config does not include $feeds_file"
+  }
+}
+
 # Find each macro's nearest feed point of each net
 # A feed point within half the strap pitch of one net (10.8 um) counts as near the macro.
 set feed_distance 5.4
@@ -191,7 +203,7 @@ foreach net_name [dict keys $listed] {
   lappend counts "[llength [dict get $listed $net_name]] $net_name"
 }
 if {$misses > 0} {
-  puts "FAIL feeds: $misses misses"
+  puts "FAIL feeds: [expr {$misses == 1 ? "1 miss" : "$misses misses"}]"
   exit 1
 }
 puts [format "PASS feeds: %s feed points on the M7 straps, every macro within %.3f um of both nets (limit %.1f um)" \

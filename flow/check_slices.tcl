@@ -197,7 +197,7 @@ if {$total == 0} {
   give_up "no slice registers found"
 }
 if {$misses > 0} {
-  puts "FAIL slices: $misses misses among $total slice registers"
+  puts "FAIL slices: [expr {$misses == 1 ? "1 miss" : "$misses misses"}] among $total slice registers"
   exit 1
 }
 puts [format "PASS slices: %d registers beside %d macros, each in its pin's row inside the %.3f um band" $total [llength $macros] $band]
