@@ -26,8 +26,9 @@ foreach line [split [read $handle] \n] {
   }
   append command $line \n
   if {[info complete $command]} {
-    if {[regexp {^\s*set\s+(slice_registers|row_height|site_width|macro_halo|endcap_width|column_pitch)\s} $command match name]} {
-      dict set plan $name [lindex $command 2]
+    if {[regexp {^\s*set\s+(slice_registers|row_height|site_width|macro_halo|endcap_width|column_pitch)\s} $command match name]
+        && ![catch {lindex $command 2} value]} {
+      dict set plan $name $value
     }
     set command ""
   }
@@ -35,9 +36,12 @@ foreach line [split [read $handle] \n] {
 close $handle
 foreach name {slice_registers row_height site_width macro_halo endcap_width column_pitch} {
   if {![dict exists $plan $name]} {
-    give_up "$plan_script sets no $name"
+    give_up "$plan_script gives no plain value for $name"
   }
   set $name [dict get $plan $name]
+  if {$name ne "slice_registers" && ![string is double -strict [set $name]]} {
+    give_up "$plan_script sets $name to [set $name], not a number"
+  }
 }
 puts "Slice plan from $plan_script: [llength $slice_registers] rules, column pitch $column_pitch um"
 
