@@ -132,6 +132,18 @@ block's own grid has M1 and M2 rails, M5 and M6 straps, the M7 straps, and M5
 straps over the M4 rails of each macro. The M8 rails must cross the M7 straps
 at a pitch that leaves a feed point near every macro.
 
+The block is analysed with its supply applied where horizontal M8 rails of
+the chip grid cross the M7 straps of the same net. The rails are assumed at a
+pitch of 21.6 um for each net, with VDD rails 5.4 um and VSS rails 16.2 um
+above the block's origin and every 21.6 um above those. The M7 straps of each
+net are 10.8 um apart, with VSS centred 10.64 um and VDD 11.696 um from the
+block's west edge. This gives 175 VDD and 140 VSS feed points on the 35
+straps of each net. Since the rail pitch is smaller than the macro height of
+33.6 um, a VDD and a VSS rail cross every macro wherever the chip grid lies,
+and each macro has a feed point of each net within 1.2 um of its outline. The
+chip grid must keep its M8 rails at this pitch or finer. The feed points are
+listed in the sign-off configuration and checked by ``make check-feeds``.
+
 The limit for static IR drop is 3% per rail at SS, which is 18.9 mV at
 0.63 V. The drops of the chip grid and of the block add, so the limit is
 shared between the two levels. The block is analysed with its supply applied
@@ -139,8 +151,7 @@ at the crossings of the M8 rails, and its measured drop per rail is the part
 of the limit that the chip grid must leave to it. Each macro is counted at 3 mW,
 which is 4.8 mA at 0.63 V, or 38 mA for the eight macros of F = 4.
 
-To be set from the routed block: the M7 strap pitch and offsets, the M8 rail
-pitch assumed for the feed points, the block's power at the workload activity
+To be set from the routed block: the block's power at the workload activity
 and its measured IR drop per rail.
 
 Scan
