@@ -39,10 +39,12 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair setup, then hold, with the fill taken out to free the sites
+# Repair setup by sizing and Vt swaps only, then hold, with the fill taken out to free the sites
+# Buffering for setup on global-route parasitics made no progress in 35 minutes at this size,
+# while sizing leaves the nets in place.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -max_utilization 80
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization 80
 step_done "Setup repair"
 repair_timing -hold -hold_margin 5 -max_utilization 80
 step_done "Hold repair"
