@@ -19,7 +19,7 @@ VIEWS := $(BUILD_DIR)/views
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 
 .PHONY: synth floorplan scan slices global-place place check-global-place check-floorplan early ci clean FORCE
-.PHONY: cts global-route route final views gds lef liberty netlist spef sdc
+.PHONY: cts global-route route eco final views gds lef liberty netlist spef sdc
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -30,6 +30,7 @@ place: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place.png
 cts: $(BUILD_DIR)/6_cts.odb $(REPORTS)/6_cts_clocks_slow.txt $(REPORTS)/6_cts_clocks_fast.txt
 global-route: $(BUILD_DIR)/7_1_global_route.odb
 route: $(BUILD_DIR)/7_route.odb
+eco: $(BUILD_DIR)/7_2_eco.odb
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 views: gds lef liberty netlist spef sdc
 gds: $(BUILD_DIR)/final.gds
@@ -136,9 +137,18 @@ $(BUILD_DIR)/7_route.odb: $(STAMPS)/route.sum
 	@echo "Detailed routing"
 	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/7_route.log 2>&1 || { tail -20 $(LOGS)/7_route.log; exit 1; }
 
+# Timing ECO on the routed database
+$(STAMPS)/eco.sum: $(BUILD_DIR)/7_route.odb FORCE
+	$(call checksum,,$(BUILD_DIR)/7_route.odb $(SDC_SOURCES) flow/setup.tcl flow/eco.tcl)
+
+$(BUILD_DIR)/7_2_eco.odb: $(STAMPS)/eco.sum
+	@echo "Timing ECO"
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/7_2_eco.log 2>&1 || { tail -20 $(LOGS)/7_2_eco.log; exit 1; }
+	@cat $(REPORTS)/7_2_eco_summary.txt
+
 # Final database and DEF
-$(STAMPS)/final.sum: $(BUILD_DIR)/7_route.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/7_route.odb flow/setup.tcl flow/final.tcl)
+$(STAMPS)/final.sum: $(BUILD_DIR)/7_2_eco.odb FORCE
+	$(call checksum,,$(BUILD_DIR)/7_2_eco.odb flow/setup.tcl flow/final.tcl)
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.sum
 	@echo "Final database"

@@ -1,6 +1,10 @@
 # Final database
 source [file dirname [info script]]/setup.tcl
-read_db $build_dir/7_route.odb
+set routed_db $build_dir/7_2_eco.odb
+if {[info exists ::env(ROUTED_DB)]} {
+  set routed_db $::env(ROUTED_DB)
+}
+read_db $routed_db
 set block [ord::get_db_block]
 
 # Check placement and supplies
