@@ -145,6 +145,8 @@ $(BUILD_DIR)/final.odb: $(STAMPS)/final.sum
 	$(OPENROAD) flow/final.tcl > $(LOGS)/8_final.log 2>&1 || { tail -20 $(LOGS)/8_final.log; exit 1; }
 
 # GDS, merged with the kit's cells; the bank macro has no layout and stays a black box
+# KLayout only warns when a via or a cell of the DEF is missing from the LEFs, and leaves it out
+# of the GDS. Fail the stream on those warnings.
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM)/lef/fakeregfile_128x64.lef
@@ -154,6 +156,8 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd design=$(DESIGN) -rd def_file=$(BUILD_DIR)/final.def \
 	  -rd lefs="$(STREAM_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty="fakeregfile_128x64" \
 	  -rd gds_file=$@ > $(LOGS)/8_stream.log 2>&1 || { tail -20 $(LOGS)/8_stream.log; exit 1; }
+	@if grep -E "Invalid via name|Macro not found in LEF" $(LOGS)/8_stream.log | head -5 | grep .; then \
+	  rm -f $@; echo "FAIL stream: vias or cells missing from the LEFs"; exit 1; fi
 
 # Routed layout picture
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/layout_image.py
@@ -161,17 +165,19 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/layout_image.py
 	  > $(LOGS)/8_final_image.log 2>&1 || { tail -20 $(LOGS)/8_final_image.log; exit 1; }
 
 # Hand-off views
+# Sessions that write no timing model load the slow corner alone. With both corners, the macro's
+# derates appear twice in the written SDC, once for each copy of its Liberty.
 $(STAMPS)/views.sum: $(BUILD_DIR)/final.odb FORCE
 	$(call checksum,,$(BUILD_DIR)/final.odb $(SDC_SOURCES) flow/setup.tcl flow/views.tcl)
 
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sum
-	VIEW=lef $(OPENROAD) flow/views.tcl > $(LOGS)/9_lef.log 2>&1 || { tail -20 $(LOGS)/9_lef.log; exit 1; }
+	VIEW=lef TIMING_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/9_lef.log 2>&1 || { tail -20 $(LOGS)/9_lef.log; exit 1; }
 
 $(VIEWS)/$(DESIGN).v: $(STAMPS)/views.sum
-	VIEW=netlist $(OPENROAD) flow/views.tcl > $(LOGS)/9_netlist.log 2>&1 || { tail -20 $(LOGS)/9_netlist.log; exit 1; }
+	VIEW=netlist TIMING_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/9_netlist.log 2>&1 || { tail -20 $(LOGS)/9_netlist.log; exit 1; }
 
 $(VIEWS)/$(DESIGN).spef: $(STAMPS)/views.sum
-	VIEW=spef $(OPENROAD) flow/views.tcl > $(LOGS)/9_spef.log 2>&1 || { tail -20 $(LOGS)/9_spef.log; exit 1; }
+	VIEW=spef TIMING_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/9_spef.log 2>&1 || { tail -20 $(LOGS)/9_spef.log; exit 1; }
 
 # Write each timing model in a session with its corner alone
 $(VIEWS)/$(DESIGN)_ss.lib: $(VIEWS)/$(DESIGN).spef
@@ -181,7 +187,7 @@ $(VIEWS)/$(DESIGN)_ff.lib: $(VIEWS)/$(DESIGN).spef
 	VIEW=liberty TIMING_CORNER=fast $(OPENROAD) flow/views.tcl > $(LOGS)/9_liberty_ff.log 2>&1 || { tail -20 $(LOGS)/9_liberty_ff.log; exit 1; }
 
 $(VIEWS)/$(DESIGN).%.sdc: $(STAMPS)/views.sum
-	VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl > $(LOGS)/9_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/9_sdc_$*.log; exit 1; }
+	VIEW=sdc MODE=$* TIMING_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/9_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/9_sdc_$*.log; exit 1; }
 
 # Floorplan and scan check on the placed database
 check-floorplan: $(if $(CHECK_DB),$(CHECK_DB),$(BUILD_DIR)/5_place.odb)
@@ -280,3 +286,4 @@ check-feeds:
 scan-shift:
 	@CHECK_DB=$(if $(CHECK_DB),$(CHECK_DB),$(BUILD_DIR)/5_place.odb) SCAN_DIR=$(BUILD_DIR)/scan_shift \
 	  SCAN_NETLIST=$(SCAN_NETLIST) bash tests/scan/run_scan_shift.sh
+

@@ -4,23 +4,39 @@ read_db $build_dir/final.odb
 set view_dir $build_dir/views
 file mkdir $view_dir
 set view $::env(VIEW)
+set view_start [clock seconds]
 puts "Writing the $view view of $design"
 
 # Abstract
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  set view_file $view_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $view_file
 }
 
 # Netlist without fill, decap and tap cells
 if {$view eq "netlist"} {
-  write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $view_dir/$design.v
+  set view_file $view_dir/$design.v
+  write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $view_file
 }
 
 # Parasitics
+# Stop on a database without signal wires, because extraction then writes no SPEF and warns only.
 if {$view eq "spef"} {
+  set routed_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr routed_nets
+    }
+  }
+  puts "$routed_nets routed nets"
+  if {$routed_nets == 0} {
+    puts "Error: $build_dir/final.odb has no routed nets to extract"
+    exit 1
+  }
+  set view_file $view_dir/$design.spef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $view_dir/$design.spef
+  write_spef $view_file
 }
 
 # Timing model at one corner
@@ -39,14 +55,23 @@ if {$view eq "liberty"} {
   set ::clock_tree_built 1
   read_sdc $view_sdc
   read_spef $view_dir/$design.spef
+  report_parasitic_annotation
   set_clock_latency -source 0 [all_clocks]
   set library [dict get {slow ss fast ff} $corner]
-  write_timing_model -scene $corner -library_name ${design}_$library -cell_name $design \
-    $view_dir/${design}_$library.lib
+  set view_file $view_dir/${design}_$library.lib
+  write_timing_model -scene $corner -library_name ${design}_$library -cell_name $design $view_file
 }
 
 # Constraints of one mode, with ideal clocks for the chip's own tree
 if {$view eq "sdc"} {
+  set view_file $view_dir/$design.$::env(MODE).sdc
   read_sdc constraints/$design.$::env(MODE).sdc
-  write_sdc -no_timestamp $view_dir/$design.$::env(MODE).sdc
+  write_sdc -no_timestamp $view_file
 }
+
+# Check that this session wrote the view
+if {![file exists $view_file] || [file size $view_file] == 0 || [file mtime $view_file] < $view_start} {
+  puts "Error: no $view view in $view_file"
+  exit 1
+}
+puts "Wrote $view_file ([file size $view_file] bytes)"
