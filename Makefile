@@ -287,3 +287,30 @@ scan-shift:
 	@CHECK_DB=$(if $(CHECK_DB),$(CHECK_DB),$(BUILD_DIR)/5_place.odb) SCAN_DIR=$(BUILD_DIR)/scan_shift \
 	  SCAN_NETLIST=$(SCAN_NETLIST) bash tests/scan/run_scan_shift.sh
 
+# Sign-off: the flow through the views, the sign-off command and the project's own checks
+# Every check runs and prints a PASS or FAIL line, and the target fails at the end if any failed.
+# A missing check target fails, and only the verdict SIGNOFF PASS passes.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_CHECKS := four-state check-slvt scan-shift check-floorplan check-slices check-feeds \
+  $(REPORTS)/6_cts_clocks_slow.txt $(REPORTS)/6_cts_clocks_fast.txt
+.PHONY: signoff
+signoff: final views
+	@summary=$(LOGS)/signoff_summary.txt; rm -f $$summary; \
+	if [ "$(BUILD_DIR)" != "build/$(DESIGN)" ]; then \
+	  echo "FAIL signoff: signoff/$(DESIGN).toml judges build/$(DESIGN), not $(BUILD_DIR)" | tee -a $$summary; \
+	else \
+	  echo "Sign-off command, log in $(LOGS)/signoff_run.log"; \
+	  signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) > $(LOGS)/signoff_run.log 2>&1; status=$$?; \
+	  verdict=$$(grep "^SIGNOFF " $(LOGS)/signoff_run.log | tail -1); \
+	  if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result signoff: $${verdict:-no verdict, exit $$status}" | tee -a $$summary; \
+	fi; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  log=$(LOGS)/signoff_$${check##*/}.log; \
+	  echo "Check $$check, log in $$log"; \
+	  if $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD_DIR)/final.odb SCAN_NETLIST=$(VIEWS)/$(DESIGN).v > $$log 2>&1; then \
+	    result=PASS; else result=FAIL; fi; \
+	  echo "$$result $$check" | tee -a $$summary; \
+	done; \
+	echo "Sign-off summary in $$summary"; \
+	! grep -q "^FAIL" $$summary
