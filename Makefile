@@ -296,15 +296,11 @@ SIGNOFF_CHECKS := four-state check-slvt scan-shift check-floorplan check-slices 
 .PHONY: signoff
 signoff: final views
 	@summary=$(LOGS)/signoff_summary.txt; rm -f $$summary; \
-	if [ "$(BUILD_DIR)" != "build/$(DESIGN)" ]; then \
-	  echo "FAIL signoff: signoff/$(DESIGN).toml judges build/$(DESIGN), not $(BUILD_DIR)" | tee -a $$summary; \
-	else \
-	  echo "Sign-off command, log in $(LOGS)/signoff_run.log"; \
-	  signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) > $(LOGS)/signoff_run.log 2>&1; status=$$?; \
-	  verdict=$$(grep "^SIGNOFF " $(LOGS)/signoff_run.log | tail -1); \
-	  if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]; then result=PASS; else result=FAIL; fi; \
-	  echo "$$result signoff: $${verdict:-no verdict, exit $$status}" | tee -a $$summary; \
-	fi; \
+	echo "Sign-off command on $(BUILD_DIR), log in $(LOGS)/signoff_run.log"; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS) > $(LOGS)/signoff_run.log 2>&1; \
+	status=$$?; verdict=$$(grep "^SIGNOFF " $(LOGS)/signoff_run.log | tail -1); \
+	if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]; then result=PASS; else result=FAIL; fi; \
+	echo "$$result signoff: $${verdict:-no verdict, exit $$status}" | tee -a $$summary; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  log=$(LOGS)/signoff_$${check##*/}.log; \
 	  echo "Check $$check, log in $$log"; \
