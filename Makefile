@@ -290,7 +290,7 @@ scan-shift:
 # Sign-off: the flow through the views, the sign-off command and the project's own checks
 # Every check runs and prints a PASS or FAIL line, and the target fails at the end if any failed.
 # A missing check target fails, and only the verdict SIGNOFF PASS passes.
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT ?= build/signoff/$(notdir $(BUILD_DIR))
 SIGNOFF_CHECKS := four-state check-slvt scan-shift check-floorplan check-slices check-feeds \
   $(REPORTS)/6_cts_clocks_slow.txt $(REPORTS)/6_cts_clocks_fast.txt
 .PHONY: signoff
