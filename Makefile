@@ -155,6 +155,8 @@ $(BUILD_DIR)/final.odb: $(STAMPS)/final.sum
 	$(OPENROAD) flow/final.tcl > $(LOGS)/8_final.log 2>&1 || { tail -20 $(LOGS)/8_final.log; exit 1; }
 
 # GDS, merged with the kit's cells; the bank macro has no layout and stays a black box
+# KLayout only warns when a via or a cell of the DEF is missing from the LEFs, and leaves it out
+# of the GDS. Fail the stream on those warnings.
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM)/lef/fakeregfile_128x64.lef
@@ -164,6 +166,8 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd design=$(DESIGN) -rd def_file=$(BUILD_DIR)/final.def \
 	  -rd lefs="$(STREAM_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty="fakeregfile_128x64" \
 	  -rd gds_file=$@ > $(LOGS)/8_stream.log 2>&1 || { tail -20 $(LOGS)/8_stream.log; exit 1; }
+	@if grep -E "Invalid via name|Macro not found in LEF" $(LOGS)/8_stream.log | head -5 | grep .; then \
+	  rm -f $@; echo "FAIL stream: vias or cells missing from the LEFs"; exit 1; fi
 
 # Routed layout picture
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/layout_image.py
@@ -171,17 +175,19 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.odb flow/layout_image.py
 	  > $(LOGS)/8_final_image.log 2>&1 || { tail -20 $(LOGS)/8_final_image.log; exit 1; }
 
 # Hand-off views
+# Sessions that write no timing model load the slow corner alone. With both corners, the macro's
+# derates appear twice in the written SDC, once for each copy of its Liberty.
 $(STAMPS)/views.sum: $(BUILD_DIR)/final.odb FORCE
 	$(call checksum,,$(BUILD_DIR)/final.odb $(SDC_SOURCES) flow/setup.tcl flow/views.tcl)
 
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sum
-	VIEW=lef $(OPENROAD) flow/views.tcl > $(LOGS)/9_lef.log 2>&1 || { tail -20 $(LOGS)/9_lef.log; exit 1; }
+	VIEW=lef TIMING_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/9_lef.log 2>&1 || { tail -20 $(LOGS)/9_lef.log; exit 1; }
 
 $(VIEWS)/$(DESIGN).v: $(STAMPS)/views.sum
-	VIEW=netlist $(OPENROAD) flow/views.tcl > $(LOGS)/9_netlist.log 2>&1 || { tail -20 $(LOGS)/9_netlist.log; exit 1; }
+	VIEW=netlist TIMING_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/9_netlist.log 2>&1 || { tail -20 $(LOGS)/9_netlist.log; exit 1; }
 
 $(VIEWS)/$(DESIGN).spef: $(STAMPS)/views.sum
-	VIEW=spef $(OPENROAD) flow/views.tcl > $(LOGS)/9_spef.log 2>&1 || { tail -20 $(LOGS)/9_spef.log; exit 1; }
+	VIEW=spef TIMING_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/9_spef.log 2>&1 || { tail -20 $(LOGS)/9_spef.log; exit 1; }
 
 # Write each timing model in a session with its corner alone
 $(VIEWS)/$(DESIGN)_ss.lib: $(VIEWS)/$(DESIGN).spef
@@ -191,7 +197,7 @@ $(VIEWS)/$(DESIGN)_ff.lib: $(VIEWS)/$(DESIGN).spef
 	VIEW=liberty TIMING_CORNER=fast $(OPENROAD) flow/views.tcl > $(LOGS)/9_liberty_ff.log 2>&1 || { tail -20 $(LOGS)/9_liberty_ff.log; exit 1; }
 
 $(VIEWS)/$(DESIGN).%.sdc: $(STAMPS)/views.sum
-	VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl > $(LOGS)/9_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/9_sdc_$*.log; exit 1; }
+	VIEW=sdc MODE=$* TIMING_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/9_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/9_sdc_$*.log; exit 1; }
 
 # Floorplan and scan check on the placed database
 check-floorplan: $(if $(CHECK_DB),$(CHECK_DB),$(BUILD_DIR)/5_place.odb)
@@ -290,3 +296,27 @@ check-feeds:
 scan-shift:
 	@CHECK_DB=$(if $(CHECK_DB),$(CHECK_DB),$(BUILD_DIR)/5_place.odb) SCAN_DIR=$(BUILD_DIR)/scan_shift \
 	  SCAN_NETLIST=$(SCAN_NETLIST) bash tests/scan/run_scan_shift.sh
+
+# Sign-off: the flow through the views, the sign-off command and the project's own checks
+# Every check runs and prints a PASS or FAIL line, and the target fails at the end if any failed.
+# A missing check target fails, and only the verdict SIGNOFF PASS passes.
+SIGNOFF_OUT ?= build/signoff/$(notdir $(BUILD_DIR))
+SIGNOFF_CHECKS := four-state check-slvt scan-shift check-floorplan check-slices check-feeds \
+  $(REPORTS)/6_cts_clocks_slow.txt $(REPORTS)/6_cts_clocks_fast.txt
+.PHONY: signoff
+signoff: final views
+	@summary=$(LOGS)/signoff_summary.txt; rm -f $$summary; \
+	echo "Sign-off command on $(BUILD_DIR), log in $(LOGS)/signoff_run.log"; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS) > $(LOGS)/signoff_run.log 2>&1; \
+	status=$$?; verdict=$$(grep "^SIGNOFF " $(LOGS)/signoff_run.log | tail -1); \
+	if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]; then result=PASS; else result=FAIL; fi; \
+	echo "$$result signoff: $${verdict:-no verdict, exit $$status}" | tee -a $$summary; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  log=$(LOGS)/signoff_$${check##*/}.log; \
+	  echo "Check $$check, log in $$log"; \
+	  if $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD_DIR)/final.odb SCAN_NETLIST=$(VIEWS)/$(DESIGN).v > $$log 2>&1; then \
+	    result=PASS; else result=FAIL; fi; \
+	  echo "$$result $$check" | tee -a $$summary; \
+	done; \
+	echo "Sign-off summary in $$summary"; \
+	! grep -q "^FAIL" $$summary
