@@ -31,17 +31,19 @@ netlist=${SCAN_NETLIST:-$scan_dir/erding_sfp.v}
 [ -f "$netlist" ] || fail "$netlist does not exist"
 echo "Simulating $netlist"
 
-# Rename the kit's RVT models for the LVT and SLVT cells
+# Copy the kit's RVT models for each Vt flavour
 # Only the module names change. The primitives they share are defined again in every copy, which Icarus accepts.
+# The flops' outputs get 10 ps of delay: with none, a flop behind a later clock buffer samples its
+# neighbour's new value in the same time step, and chains lose bits.
 models=()
 for file in $kit_models/asap7sc7p5t_*_RVT_TT_*.v; do
-  models+=($file)
-  for flavour in L SL; do
+  for flavour in R L SL; do
     copy=$scan_dir/cells/$(basename $file .v)_$flavour.v
-    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" $file > $copy
+    sed -E -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" -e "s/^(\s*)buf \((QN?), /\1buf #0.01 (\2, /" $file > $copy
     models+=($copy)
   done
 done
+grep -q "buf #0.01 (QN" $scan_dir/cells/asap7sc7p5t_SEQ_RVT_TT_*_R.v || fail "no flop output delay in the cell models"
 
 # Give taps, fill and decaps an empty model
 {
