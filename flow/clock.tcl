@@ -44,6 +44,91 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Return the name of an instance pin as STA knows it
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Return the pins that a clock net reaches through buffers
+proc tree_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Sort the core_clk sinks into clock gates and the registers on the register tree
+set gate_pins [dict create]
+set free_pins {}
+foreach iterm [tree_sinks [[$block findBTerm core_clk] getNet]] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set gate_pins [$inst getName] [lmap sink [tree_sinks [[$inst findITerm GCLK] getNet]] { pin_name $sink }]
+  } elseif {[[$inst getMaster] isSequential]} {
+    lappend free_pins [pin_name $iterm]
+  }
+}
+set target [mean [lmap pin $free_pins { arrival $pin max }]]
+puts [format "%d clock gates, %d registers on the register tree at %.1f ps at SS" \
+  [dict size $gate_pins] [llength $free_pins] $target]
+
+# Delay each early clock gate until the mean arrival of its registers meets that of the
+# register tree at SS. The tree builder balances the gates only in whole root buffers and
+# by averages, which left gated branches 50 ps early and 30 ps late. One buffer at every
+# early gate first gives the delay of a stage, and later rounds add as many as each
+# gate's shortfall needs.
+set stage_delay 0.0
+set delay_count 0
+for {set round 0} {$round < 4} {incr round} {
+  set delayed [dict create]
+  set worst 0.0
+  dict for {gate pins} $gate_pins {
+    set gate_arrival [mean [lmap pin $pins { arrival $pin max }]]
+    set shortfall [expr {$target - $gate_arrival}]
+    set worst [expr {max($worst, $shortfall)}]
+    if {$stage_delay == 0.0} {
+      set count [expr {$shortfall > 10.0}]
+    } else {
+      set count [expr {max(0, round($shortfall / $stage_delay))}]
+    }
+    if {$count == 0} {
+      continue
+    }
+    set location [lmap coordinate [[$block findInst $gate] getLocation] { ord::dbu_to_microns $coordinate }]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $gate/CLK] -location $location \
+        -buffer_name gate_delay_$delay_count -net_name gate_delay_$delay_count
+      incr delay_count
+    }
+    dict set delayed $gate [list $gate_arrival $count]
+  }
+  puts [format "Round %d: largest shortfall %.1f ps, %d gates delayed" $round $worst [dict size $delayed]]
+  if {[dict size $delayed] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  if {$stage_delay == 0.0} {
+    set stage_delay [mean [lmap gate [dict keys $delayed] {
+      expr {[mean [lmap pin [dict get $gate_pins $gate] { arrival $pin max }]] - [lindex [dict get $delayed $gate] 0]}
+    }]]
+    puts [format "Delay of a stage %.1f ps at SS" $stage_delay]
+  }
+}
+puts "Added $delay_count delay buffers ahead of the clock gates"
+step_done "Gated branch balance"
+
 # Hang each macro on the register tree through a tap buffer beside its clock pins. The tap
 # comes from the lowest ungated clock net that puts the macro at least 15 ps ahead of the
 # bank's slice registers at FF (about 20 ps is the aim), because every macro input needs
@@ -65,6 +150,7 @@ foreach macro $macros {
     }
   }
   set slice_arrival [mean [lmap pin $slice_pins { arrival $pin min }]]
+  set slice_late [mean [lmap pin $slice_pins { arrival $pin max }]]
 
   # List the ungated nets from the root down to the first slice register's clock gate
   set net [[[$block findInst [lindex [split [lindex $slice_pins 0] /] 0]] findITerm CLK] getNet]
@@ -106,7 +192,8 @@ foreach macro $macros {
   [$tap findITerm Y] connect $tap_net
   [$macro findITerm rclk] connect $tap_net
   [$macro findITerm wclk] connect $tap_net
-  dict set taps $name [dict create tap $tap candidates $candidates slice $slice_arrival choice -1]
+  dict set taps $name [dict create tap $tap candidates $candidates slice $slice_arrival slice_late $slice_late \
+    choice -1]
 }
 global_connect
 
@@ -134,10 +221,66 @@ for {set depth 0} {$depth < 12} {incr depth} {
   }
 }
 
-# Report the taps, each left at its chosen or its highest net
+# Return the lead of a macro over its slice registers, early at FF or early at SS. The early
+# figure at SS is taken from the late one, scaled by the ratio of the early to the late derate.
+proc lead {name min_max} {
+  global taps
+  if {$min_max eq "min"} {
+    return [expr {[dict get $taps $name slice] - [arrival "$name/rclk" min]}]
+  }
+  return [expr {([dict get $taps $name slice_late] - [arrival "$name/rclk" max]) * 0.95 / 1.05}]
+}
+
+# Slow each tap that leads by more than 36 ps at SS through a hold buffer ahead of it, since
+# the steps of the tree are too coarse for the window of 10 to 40 ps. The sizes are tried
+# from the smallest, and a size that leaves less than the 15 ps lead at FF is taken back.
+set trims [dict create]
 dict for {name tap} $taps {
-  set advance [expr {[dict get $tap slice] - [arrival "$name/rclk" min]}]
-  puts [format "%s tapped %.1f ps ahead of its slice registers at FF" $name $advance]
+  if {[lead $name max] > 36.0} {
+    set tap_input [[dict get $tap tap] findITerm A]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins [pin_name $tap_input]] \
+      -buffer_name tap_delay -net_name tap_delay
+    set driver ""
+    foreach iterm [[$tap_input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    dict set trims $name $driver
+  }
+}
+foreach size {1 2 3 4} {
+  if {[dict size $trims] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set still_open [dict create]
+  dict for {name driver} $trims {
+    puts [format "%s through HB%d: %.1f ps ahead at FF, %.1f ps at SS" $name $size [lead $name min] [lead $name max]]
+    if {[lead $name min] < $tap_lead} {
+      if {$size > 1} {
+        $driver swapMaster [$db findMaster HB[expr {$size - 1}]xp67_ASAP7_75t_L]
+      } else {
+        set delay_net [[$driver findITerm Y] getNet]
+        set tap_input [[dict get $taps $name tap] findITerm A]
+        $tap_input disconnect
+        $tap_input connect [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $delay_net
+      }
+    } elseif {[lead $name max] > 36.0 && $size < 4} {
+      $driver swapMaster [$db findMaster HB[expr {$size + 1}]xp67_ASAP7_75t_L]
+      dict set still_open $name $driver
+    }
+  }
+  set trims $still_open
+}
+estimate_parasitics -placement
+
+# Report the taps
+dict for {name tap} $taps {
+  puts [format "%s tapped %.1f ps ahead of its slice registers at FF, %.1f ps at SS" $name \
+    [lead $name min] [lead $name max]]
 }
 step_done "Macro taps"
 
@@ -210,12 +353,48 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# Repair setup, then hold with margin, at both corners, SLVT allowed
+# Repair setup at both corners, SLVT allowed
 set_dont_use $dont_use
-repair_timing -setup -repair_tns 20 -max_utilization 75
+repair_timing -setup -repair_tns 100 -max_utilization 75
 step_done "Setup repair"
+
+# Repair hold with margin at both corners, with the hold buffers HB1 to HB4 freed. The
+# platform bars them with the other xp cells, but each gives two to three times the delay
+# of BUFx2 for its area.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_utilization 75
 step_done "Hold repair"
+
+# Delay each register pin that hold repair left within 5 ps of its hold check by a hold
+# buffer at the pin, where setup has slack for three times the shortfall. These are scan
+# inputs, on which hold repair gives up.
+set hold_delay_count 0
+for {set round 0} {$round < 4} {incr round} {
+  set short_pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max 5.0] {
+    set pin [get_property $path_end endpoint]
+    set shortfall [expr {5.0 - [get_property $path_end slack]}]
+    if {[string first / [get_full_name $pin]] > 0 && [get_property $pin slack_max] > 3 * $shortfall + 20.0} {
+      lappend short_pins $pin $shortfall
+    }
+  }
+  puts "Round $round: [expr {[llength $short_pins] / 2}] endpoints short of hold"
+  if {[llength $short_pins] == 0} {
+    break
+  }
+  foreach {pin shortfall} $short_pins {
+    set cell HB4xp67_ASAP7_75t_R
+    if {$shortfall < 10.0} {
+      set cell HB2xp67_ASAP7_75t_R
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_delay -net_name hold_delay
+    incr hold_delay_count
+  }
+  estimate_parasitics -placement
+}
+puts "Added $hold_delay_count hold buffers at register pins"
+step_done "Hold delays"
 
 # Legalize
 detailed_placement
@@ -251,4 +430,5 @@ puts $summary [format "ss_setup_wns_ps %.1f" $wns]
 puts $summary [format "ss_setup_tns_ps %.1f" $tns]
 puts $summary [format "ff_hold_wns_ps %.1f" $hold_wns]
 puts $summary [format "ff_hold_tns_ps %.1f" $hold_tns]
+puts $summary "cells [llength [$block getInsts]]"
 close $summary
