@@ -129,6 +129,33 @@ for {set round 0} {$round < 4} {incr round} {
 puts "Added $delay_count delay buffers ahead of the clock gates"
 step_done "Gated branch balance"
 
+# Return the ps arrival of a clock pin early at one corner, read from the path tags since
+# arrival_min_rise gives the earliest over both corners
+proc early_arrival {pin_name corner} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set paths [$vertex path_iterator rise min]
+  set early ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $corner} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$early eq "" || $time < $early} {
+        set early $time
+      }
+    }
+  }
+  $paths finish
+  return $early
+}
+
+# Return the early lead of a macro over its slice registers at one corner
+proc lead {name corner} {
+  global taps
+  sta::worst_slack_cmd max
+  set slice [mean [lmap pin [dict get $taps $name slice_pins] { early_arrival $pin $corner }]]
+  return [expr {$slice - [early_arrival "$name/rclk" $corner]}]
+}
+
 # Hang each macro on the register tree through a tap buffer beside its clock pins. The tap
 # comes from the lowest ungated clock net that puts the macro at least 15 ps ahead of the
 # bank's slice registers at FF (about 20 ps is the aim), because every macro input needs
@@ -149,8 +176,6 @@ foreach macro $macros {
       lappend slice_pins "[$inst getName]/CLK"
     }
   }
-  set slice_arrival [mean [lmap pin $slice_pins { arrival $pin min }]]
-  set slice_late [mean [lmap pin $slice_pins { arrival $pin max }]]
 
   # List the ungated nets from the root down to the first slice register's clock gate
   set net [[[$block findInst [lindex [split [lindex $slice_pins 0] /] 0]] findITerm CLK] getNet]
@@ -192,8 +217,7 @@ foreach macro $macros {
   [$tap findITerm Y] connect $tap_net
   [$macro findITerm rclk] connect $tap_net
   [$macro findITerm wclk] connect $tap_net
-  dict set taps $name [dict create tap $tap candidates $candidates slice $slice_arrival slice_late $slice_late \
-    choice -1]
+  dict set taps $name [dict create tap $tap candidates $candidates slice_pins $slice_pins choice -1]
 }
 global_connect
 
@@ -213,7 +237,7 @@ for {set depth 0} {$depth < 12} {incr depth} {
   }
   estimate_parasitics -placement
   foreach name $tried {
-    set advance [expr {[dict get $taps $name slice] - [arrival "$name/rclk" min]}]
+    set advance [lead $name fast]
     puts [format "%s: depth %d, %.1f ps ahead of its slice registers at FF" $name $depth $advance]
     if {$advance >= $tap_lead} {
       dict set taps $name choice $depth
@@ -221,55 +245,31 @@ for {set depth 0} {$depth < 12} {incr depth} {
   }
 }
 
-# Return the lead of a macro over its slice registers, early at FF or early at SS. The early
-# figure at SS is taken from the late one, scaled by the ratio of the early to the late derate.
-proc lead {name min_max} {
-  global taps
-  if {$min_max eq "min"} {
-    return [expr {[dict get $taps $name slice] - [arrival "$name/rclk" min]}]
-  }
-  return [expr {([dict get $taps $name slice_late] - [arrival "$name/rclk" max]) * 0.95 / 1.05}]
-}
-
-# Slow each tap that leads by more than 36 ps at SS through a hold buffer ahead of it, since
+# Slow each tap that leads by more than 38 ps at SS through a hold buffer ahead of it, since
 # the steps of the tree are too coarse for the window of 10 to 40 ps. The sizes are tried
-# from the smallest, and a size that leaves less than the 15 ps lead at FF is taken back.
+# from the smallest.
 set trims [dict create]
 dict for {name tap} $taps {
-  if {[lead $name max] > 36.0} {
+  if {[lead $name slow] > 38.0} {
     set tap_input [[dict get $tap tap] findITerm A]
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins [pin_name $tap_input]] \
       -buffer_name tap_delay -net_name tap_delay
-    set driver ""
     foreach iterm [[$tap_input getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+        dict set trims $name [$iterm getInst]
       }
     }
-    dict set trims $name $driver
   }
 }
-foreach size {1 2 3 4} {
+foreach size {2 3 4} {
   if {[dict size $trims] == 0} {
     break
   }
   estimate_parasitics -placement
   set still_open [dict create]
   dict for {name driver} $trims {
-    puts [format "%s through HB%d: %.1f ps ahead at FF, %.1f ps at SS" $name $size [lead $name min] [lead $name max]]
-    if {[lead $name min] < $tap_lead} {
-      if {$size > 1} {
-        $driver swapMaster [$db findMaster HB[expr {$size - 1}]xp67_ASAP7_75t_L]
-      } else {
-        set delay_net [[$driver findITerm Y] getNet]
-        set tap_input [[dict get $taps $name tap] findITerm A]
-        $tap_input disconnect
-        $tap_input connect [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $delay_net
-      }
-    } elseif {[lead $name max] > 36.0 && $size < 4} {
-      $driver swapMaster [$db findMaster HB[expr {$size + 1}]xp67_ASAP7_75t_L]
+    if {[lead $name slow] > 38.0} {
+      $driver swapMaster [$db findMaster HB${size}xp67_ASAP7_75t_L]
       dict set still_open $name $driver
     }
   }
@@ -280,7 +280,7 @@ estimate_parasitics -placement
 # Report the taps
 dict for {name tap} $taps {
   puts [format "%s tapped %.1f ps ahead of its slice registers at FF, %.1f ps at SS" $name \
-    [lead $name min] [lead $name max]]
+    [lead $name fast] [lead $name slow]]
 }
 step_done "Macro taps"
 
@@ -370,11 +370,14 @@ step_done "Hold repair"
 # inputs, on which hold repair gives up.
 set hold_delay_count 0
 for {set round 0} {$round < 4} {incr round} {
-  set short_pins {}
+  # Read the path ends before any setup slack, which frees them
+  set ends {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                       -slack_max 5.0] {
-    set pin [get_property $path_end endpoint]
-    set shortfall [expr {5.0 - [get_property $path_end slack]}]
+    lappend ends [get_property $path_end endpoint] [expr {5.0 - [get_property $path_end slack]}]
+  }
+  set short_pins {}
+  foreach {pin shortfall} $ends {
     if {[string first / [get_full_name $pin]] > 0 && [get_property $pin slack_max] > 3 * $shortfall + 20.0} {
       lappend short_pins $pin $shortfall
     }
