@@ -355,7 +355,7 @@ estimate_parasitics -placement
 
 # Repair setup at both corners, SLVT allowed
 set_dont_use $dont_use
-repair_timing -setup -repair_tns 100 -max_utilization 75
+repair_timing -setup -repair_tns 20 -max_utilization 75
 step_done "Setup repair"
 
 # Repair hold with margin at both corners, with the hold buffers HB1 to HB4 freed. The
@@ -366,8 +366,8 @@ repair_timing -hold -hold_margin 10 -max_utilization 75
 step_done "Hold repair"
 
 # Delay each register pin that hold repair left within 5 ps of its hold check by a hold
-# buffer at the pin, where setup has slack for three times the shortfall. These are scan
-# inputs, on which hold repair gives up.
+# buffer at the pin, where setup has slack for three times the shortfall. Hold repair
+# leaves a few short, scan inputs of the latest registers among them.
 set hold_delay_count 0
 for {set round 0} {$round < 4} {incr round} {
   # Read the path ends before any setup slack, which frees them
