@@ -337,6 +337,14 @@ spare. ``cfg_clk`` has its own tree, given the core tree's insertion delay at
 the crossing registers, since the two trees share no cells and get no
 common-path credit.
 
+The tree builder balances the branches behind the clock gates only by their
+mean arrival and in steps of a whole buffer, so after the tree is built each
+clock gate whose registers arrive early is delayed at its clock input until
+its mean arrival is within half a buffer stage of the registers on the
+ungated tree. Hold repair may use the HB delay cells, and a hold miss that
+repair leaves within 5 ps is mended with a delay cell at the register's pin
+where setup allows.
+
 Power grid
 ----------
 
