@@ -39,11 +39,20 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair setup by sizing and Vt swaps only, then hold, with the fill taken out to free the sites
-# Buffering for setup on global-route parasitics made no progress in 35 minutes at this size,
-# while sizing leaves the nets in place.
+# Take out the fill to free the sites
 remove_fillers
 global_route -start_incremental
+
+# Give each tie load a tie cell of its own, and repair slew, capacitance and fanout
+# A single tie cell drove 170 loads at 745 ps of slew.
+repair_tie_fanout -separation 1.0 [join $tie_low /]
+repair_tie_fanout -separation 1.0 [join $tie_high /]
+repair_design
+step_done "Design repair"
+
+# Repair setup by sizing and Vt swaps only, then hold
+# Buffering for setup on global-route parasitics made no progress in 35 minutes at this size,
+# while sizing leaves the nets in place.
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization 80
 step_done "Setup repair"
 repair_timing -hold -hold_margin 5 -max_utilization 80

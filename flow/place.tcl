@@ -16,6 +16,8 @@ set_dont_use [concat $dont_use *_SL]
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 buffer_ports
+repair_tie_fanout -separation 1.0 [join $tie_low /]
+repair_tie_fanout -separation 1.0 [join $tie_high /]
 repair_design
 step_done "Design repair"
 
