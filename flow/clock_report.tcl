@@ -8,11 +8,19 @@ read_db $clock_db
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 set corner $::env(TIMING_CORNER)
-puts "Clock trees of $clock_db at the $corner corner"
+
+# Read extracted parasitics of a routed database, or estimate them from placement
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef -corner $corner $::env(CLOCK_SPEF)
+  set parasitics "parasitics of $::env(CLOCK_SPEF)"
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
+puts "Clock trees of $clock_db at the $corner corner, $parasitics"
 
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
 lassign $::env(TAP_ADVANCE_RANGE) advance_min advance_max
