@@ -121,6 +121,17 @@ $(REPORTS)/6_cts_clocks_%.txt: $(BUILD_DIR)/6_cts.odb flow/clock_report.tcl
 	  grep -E "insertion|ahead|FAIL|Clock report" $(LOGS)/6_cts_clocks_$*.log | tee $@.new; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
+# Clock figures of the final database on its extracted parasitics, one corner a session
+.PHONY: check-clocks
+check-clocks: $(VIEWS)/$(DESIGN).spef
+	@status=0; for corner in slow fast; do \
+	  CLOCK_DB=$(or $(CHECK_DB),$(BUILD_DIR)/final.odb) CLOCK_SPEF=$(VIEWS)/$(DESIGN).spef TIMING_CORNER=$$corner \
+	    CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) TAP_ADVANCE_RANGE="$(TAP_ADVANCE_RANGE)" \
+	    $(OPENROAD) flow/clock_report.tcl > $(LOGS)/check_clocks_$$corner.log 2>&1 || status=1; \
+	  grep -E "insertion|ahead|FAIL|Clock report" $(LOGS)/check_clocks_$$corner.log; \
+	  tail -1 $(LOGS)/check_clocks_$$corner.log | grep -q "^Clock report passed" || status=1; \
+	done; exit $$status
+
 # Global routing and fill
 $(STAMPS)/global_route.sum: $(BUILD_DIR)/6_cts.odb FORCE
 	$(call checksum,,$(BUILD_DIR)/6_cts.odb $(SDC_SOURCES) flow/setup.tcl flow/global_route.tcl)
@@ -301,8 +312,7 @@ scan-shift:
 # Every check runs and prints a PASS or FAIL line, and the target fails at the end if any failed.
 # A missing check target fails, and only the verdict SIGNOFF PASS passes.
 SIGNOFF_OUT ?= build/signoff/$(notdir $(BUILD_DIR))
-SIGNOFF_CHECKS := four-state check-slvt scan-shift check-floorplan check-slices check-feeds \
-  $(REPORTS)/6_cts_clocks_slow.txt $(REPORTS)/6_cts_clocks_fast.txt
+SIGNOFF_CHECKS := four-state check-slvt scan-shift check-floorplan check-slices check-feeds check-clocks
 .PHONY: signoff
 signoff: final views
 	@summary=$(LOGS)/signoff_summary.txt; rm -f $$summary; \
