@@ -76,6 +76,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Strip every net on a macro pin as well. With their neighbours' wires kept, the router found no
+# way onto a rerouted net's macro pin (DRT-0206 on a read data bit).
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
