@@ -47,8 +47,9 @@ No signal pin is placed on the south or east edge. Signals use M1 to M7.
 This placement holds for F = 4. With F = 5 the lanes no longer map to fixed
 bank groups, and the window pins move to the centre of the north edge.
 
-To be set from the routed block: the final outline, the pin coordinates, the
-pin layers and the positions of the window handshake pins.
+The routed block of run ``route-01`` has a die of 395.28 x 98.82 um and a
+core of 378.0 x 94.5 um. The pin coordinates and layers are those of the
+LEF view (``make lef``).
 
 Clocks
 ------
@@ -86,8 +87,12 @@ trees. The tree of ``cfg_clk`` is given the insertion delay of the
 lag within 30 ps to 70 ps at SS and FF, the crossing paths must be timed again
 with the window that it does hold.
 
-To be set from the routed block: the insertion delay of each tree at the port
-registers and at the crossing registers.
+On the routed block of run ``route-01`` (extracted parasitics), the
+``core_clk`` registers are reached 348 to 498 ps after the pin at SS (mean
+428 ps) and 211 to 324 ps at FF (mean 266 ps); the ``cfg_clk`` registers
+388 to 406 ps at SS and 222 to 234 ps at FF. The timing models leave out
+the source latency window of ``cfg_clk``, which belongs to the divider
+outside the block.
 
 Resets
 ------
@@ -151,8 +156,11 @@ at the crossings of the M8 rails, and its measured drop per rail is the part
 of the limit that the chip grid must leave to it. Each macro is counted at 3 mW,
 which is 4.8 mA at 0.63 V, or 38 mA for the eight macros of F = 4.
 
-To be set from the routed block: the block's power at the workload activity
-and its measured IR drop per rail.
+On the routed block of run ``route-01``, sign-off run ``signoff-01``
+measured 102.3 mW over the workload at 937.5 ps and SS, and a static drop of
+2.10% (13.2 mV) on the worst rail with the supply at the feed points above.
+The chip grid must therefore keep its own drop at the block's straps within
+0.9% of the supply.
 
 Scan
 ----

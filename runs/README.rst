@@ -1,10 +1,13 @@
 Runs
 ====
 
-Each run is a ``make`` run of the flow on a committed state of the
-repository. Timing is at SS with the repair constraints (5% derate, 28 ps
+Each run ran the flow's scripts on a committed state of the repository,
+through ``make`` or, from routing on, by calling the stage's script on a
+copy of the previous run's database. Timing is at SS with the repair constraints (5% derate, 28 ps
 setup uncertainty); until the clock tree is built the clocks are ideal.
-Hold is the worst at FF before hold repair. The records explain the runs
+Hold is the worst at FF before hold repair. From routing on, timing is on
+extracted parasitics (global routes for ``route-02``), and hold is the worst
+at FF after the last repair. The records explain the runs
 that decided something.
 
 .. list-table::
@@ -76,3 +79,58 @@ that decided something.
      - 158,398
      - 
      - ``cts_01.rst``
+   * - ``cts-02``
+     - as ``place-03``
+     - clock trees with balanced gate branches, repair
+     - -29.6
+     - -2.02
+     - +0.8
+     - not routed
+     - not routed
+     - 162,430
+     - 
+     - ``cts_02.rst``
+   * - ``route-01``
+     - as ``place-03``, trees of ``cts-01``
+     - detailed routing
+     - -126.1
+     - -17.1
+     - -49.9
+     - 0
+     - 0
+     - 160,238
+     - 63.9%
+     - ``route_01.rst``
+   * - ``signoff-01``
+     - final database of ``route-01``
+     - whole sign-off run: SIGNOFF FAIL
+     - -126.1
+     - -17.1
+     - -46.5
+     - 0
+     - 0
+     - 160,238
+     - 63.9%
+     - ``signoff_01.rst``
+   * - ``eco-01``
+     - routed ``route-01``
+     - repair done, detailed routing stopped (DRT-0206)
+     - -0.06
+     - -0.0001
+     - +5.0
+     - 
+     - 
+     - 
+     - 
+     - ``eco_01.rst``
+   * - ``route-02``
+     - as ``place-03``, trees of ``cts-02``
+     - global routing and fill
+     - -119.2
+     - 
+     - -8.3
+     - 0
+     - not routed
+     - 
+     - 
+     - ``cts_02.rst``

@@ -1,0 +1,51 @@
+Timing ECO on the routed database
+=================================
+
+``eco-01`` ran ``flow/eco.tcl`` of commit ``4efba0a`` on the routed
+database of ``route-01``, on 6 threads: extraction with the kit's rules,
+one tie cell for each tie load, slew repair, setup repair by sizing and Vt
+swaps only, hold repair, detailed placement, and incremental global and
+detailed routing of every net on a new, resized or moved cell.
+
+Results
+-------
+
+From ``eco_01/eco_excerpt.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Extraction
+     - 159,697 nets in 237 s; SS setup WNS -126.1 ps (TNS -17.1 ns), FF hold WNS -49.9 ps (TNS -14.2 ns), as sign-off read them in ``signoff-01``
+   * - Tie cells
+     - 170 TIELO and 6 TIEHI cells, one at each load
+   * - Slew repair
+     - 21 nets, 33 buffers, 2 resized cells
+   * - Setup repair
+     - 407 cells resized (358 of them to a faster Vt), 23 pin swaps, 173 s; WNS -0.06 ps on one endpoint
+   * - Hold repair
+     - 3,533 buffers, 93 s; WNS +5.0 ps with the 5 ps margin
+   * - Rerouting
+     - 14,977 nets
+   * - Detailed routing
+     - 17,107 violations after the first pass (24 minutes, 23.7 GB), then DRT-0206: the read data pin ``rdata_out[21]`` of bank 2 was not reached
+
+A first version of the ECO, without the tie and slew steps, reached the same
+setup and hold figures before it was stopped at detailed routing, once
+``signoff-01`` had shown the slew misses.
+
+The net that the router could not finish joins a macro's read data pin to
+its slice register, and was stripped because a cell on it had changed.
+The wires of the neighbouring macro-pin nets were kept, and the router found no access to
+the pin between them. The script of commit ``fa2a1db`` strips and reroutes
+every net on a macro pin as well.
+
+Unchecked
+---------
+
+No database was written, so the repair above is not in any signed-off
+design. The leaf clock net behind ``window.load_output_gate``, which misses the
+clock slew limit at TT, is not repaired by the ECO. Buffering for setup was
+left out because it printed no progress in 35 minutes on the global routes.

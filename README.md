@@ -9,61 +9,79 @@ adds the weighted window samples to the voxel's running sum. The block,
 `erding_sfp`, is hardened flat in ASAP7 at 937.5 ps (core_clk) with eight
 128 x 64 two-port register-file macros (`FOOTPRINT_COLUMNS` = 4).
 
-![Placed layout](runs/placed_layout.png)
+![Routed layout](runs/routed_layout.png)
 
-The picture shows the placed block (run `place-03`): the eight bank macros
+The picture shows the routed block (run `route-01`): the eight bank macros
 (dark) upright on the south edge in four mirrored pairs, flip-flops in blue
-and logic in green, on a core of 378.0 x 94.5 um.
+and logic in green. The die is 395.28 x 98.82 um and the core 378.0 x
+94.5 um (4:1), with 54.15% utilization at the floorplan.
 
 ## Targets and results
 
-The block is **not signed off**. It has been taken through placement and
-clock tree synthesis; routing, GDS and the whole sign-off run are still
-open.
+The block is **not signed off**. It has been routed and streamed, and the
+whole sign-off run `signoff-01` (both modes, SS, TT and FF, every group
+including DRC and LVS) ended in SIGNOFF FAIL on slack, clock slew, signal
+slew and the missing run record. Every miss is listed in `signoff/pending`
+with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 937.5 ps, 5% OCV, 28 ps uncertainty | WNS >= 0 | -8.9 ps placed with ideal clocks; -34.3 ps after the clock trees (TNS -1.7 ns) | `place-03`, `cts-01` |
-| Hold at FF | >= 0 | -44.1 ps after hold repair (shift paths) | `cts-01` |
-| Forward throughput over the workload | >= 0.9 voxel/cycle | 0.946 | bench `+test=workload` |
-| Backprojection throughput over the workload | >= 0.9 voxel/cycle | 0.954 | bench `+test=workload` |
-| Port budgets: voxel, window, AXI4-Lite | 375, 420, 1,030 ps | constrained; judged at sign-off | `signoff --early` |
-| SLVT share | <= 25% of cells | 0.2% (259 of 143,519) | `place-03` |
-| Static IR drop per rail at SS | <= 3% | not run | open |
-| Slice registers in their slices (routed) | all | not run | open |
-| Utilization at floorplan | 54% | 54.15% (58.6% after placement) | `place-03` |
-| Testbench on RTL | all runs pass | 12 of 12 | `signoff --only bench` |
-| Line and branch coverage | >= 90% | passes | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (pending), control passes | `signoff --only mutants` |
+| Setup at SS, 937.5 ps, 5% OCV, 28 ps uncertainty | WNS >= 0 | -126.1 ps on 616 endpoints, routed | `signoff-01` |
+| Hold at FF and SS, both modes | >= 0 | -46.5 ps at FF, -44.5 ps at SS | `signoff-01` |
+| Input and output budgets: voxel, window, AXI4-Lite | 375, 420, 1,030 ps | constrained as specified (`sdc` passes), port skew 38.9 ps; hold from `scan_in[8]` is among the hold misses | `signoff-01` |
+| Slew, capacitance | Liberty and SDC limits | 391 pins over 320 ps at SS (one tie cell, scan-enable branches) | `signoff-01` |
+| Clock slew at TT | <= 60 ps | 94.8 ps on 13 pins | `signoff-01` |
+| SLVT share | <= 25% of cells | 1.57% | `route-01`, `make check-slvt` |
+| Static IR drop per rail at SS | <= 3% | 2.10% (13.2 mV) at 102.3 mW, fed at the M8 crossings | `signoff-01` |
+| Slice registers in their slices, routed | all | 1,840 of 1,840 | `route-01`, `make check-slices` |
+| Routing, DRC, LVS | no marker | clean (DRC on 80 of 400 windows) | `signoff-01` |
+| Utilization at floorplan | 54% | 54.15%; 63.9% routed (160,238 cells and 8 macros over the core) | `place-03`, `signoff-01` |
+| Forward and backprojection throughput | >= 0.9 voxel/cycle | 0.946 and 0.954 | `signoff-01`, bench `+test=workload` |
+| Testbench on RTL and on both netlists | all runs pass | bench 16 of 16 items, gate-level 24 of 24 | `signoff-01` |
+| Line and branch coverage | >= 90% | 99.6% and 98.9% | `signoff-01` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (pending), control 90% | `signoff-01` |
 
-The placement and clock tree figures come from runs `place-03` and `cts-01`
-on commit `f2b67e4` (the clock tree script as committed later in
-`flow/clock.tcl`); the bench, coverage and mutant figures from the CI run of
-the same RTL. The runs
-are listed in `runs/README.rst`.
+The figures come from the runs listed in `runs/README.rst`: `signoff-01`
+judged the final database of `route-01`, which was routed from `cts-01` by
+the routing scripts of commit `e51dbb2` and signed at commit `1ff833f`. The
+RTL is frozen at commit `9348842`, and the outline (395.28 x 98.82 um die,
+378.0 x 94.5 um core, pins on the north and west edges) is fixed with it.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents, the bit-exact
 reference model and its generated cases, the full RTL, the self-checking
-testbench (twelve runs, throughput above 0.9 in both directions), coverage,
-constraints for both modes, the flow through placement, and CI.
+testbench, coverage, constraints for both modes, the flow from synthesis to
+GDS and hand-off views, CI, and these sign-off checks on the routed design:
+design, bench, coverage, size, structure, equivalence, RTL match, crossings,
+gate-level simulation, placement, macros, grid, routing, power, IR drop,
+DRC, LVS, corners, parasitics, SDC, constraints and exceptions. The
+project's own checks pass on the routed database: the slice check, the feed
+points, the SLVT share, the floorplan and scan check, the scan shift
+simulation through all nine chains of the routed netlist, and the
+four-state reset simulation.
 
-Open, listed in `signoff/pending` or below:
+Open, listed in `signoff/pending`:
 
+- Setup and hold after routing (`signoff-01`). The scripted ECO on the
+  routed database (`flow/eco.tcl`, run `eco-01`) sized the design to
+  -0.06 ps at SS and repaired hold to +5.0 ps on extracted parasitics, but
+  its incremental detailed routing stopped with DRT-0206 on a macro pin.
+  The script now reroutes every net on a macro pin as well; that run is
+  described in `runs/eco_01.rst`.
+- Signal slew from a single tie cell with 170 loads and slow scan-enable
+  branches. Placement and the ECO now give each tie load its own tie cell
+  and repair slew; no signed-off database has them yet.
+- Clock slew at TT on one leaf net behind `window.load_output_gate`, and the
+  project's clock limits on the routed `cts-01` trees: 149.4 ps of spread at
+  SS (limit 120 ps) and three macro taps outside the 10 to 40 ps window. The
+  clock script of `cts-02` balances the gated branches and keeps every tap
+  inside the window on placement parasitics; it is globally routed
+  (`route-02`) but not routed in detail.
+- The run record `runs/signoff.csv`, written by the first whole run with
+  `--record` on a database worth recording.
 - Mutants: 25 of 30 over all modules against a bar of 26. The survivors are
   equivalent or unobservable (see `signoff/pending`).
-- Setup at placement is 8.9 ps short on a few product-lane and rotation
-  paths, and hold, slew and fanout are not repaired before the clock tree.
-- Clock trees, routing, GDS, hand-off views and the whole sign-off run. The
-  back-end scripts exist (`make cts route final views`); on a development
-  database the trees were built and global routing had no overflow, but
-  timing repair after the tree and detailed routing did not finish there
-  (`runs/backend_development.rst`).
-- The project's own slice check on the routed database and the IR feed
-  points, which need a routed database. The four-state simulation, the SLVT
-  share, the clock report and the scan shift simulation through all nine
-  chains exist and run in CI or after the tree.
 
 ## Tools
 
@@ -80,12 +98,16 @@ installed sign-off command, whose verdict SIGNOFF PASS is the only sign-off.
 | `make place` | synthesis, floorplan, scan swap, bank slices, global placement, chain stitching, repair and detailed placement into `build/erding_sfp/` |
 | `make check-floorplan` | holds the placed database to the floorplan and scan plan |
 | `make four-state`, `make check-slvt`, `make scan-shift` | four-state reset check in Icarus, SLVT share, scan shift through every chain |
-| `make cts route final views` | clock trees, routing, GDS and hand-off views (not yet run to the end) |
+| `make cts global-route route eco final` | clock trees, global routing with fill, detailed routing, the timing ECO, and the final database with its GDS and picture |
+| `make views` | hand-off views: GDS, LEF, netlist, SPEF, Liberty at SS and FF (one corner a session), SDC for both modes |
+| `make check-slices`, `make check-feeds`, `make check-clocks` | slice registers in their slices, feed points at the M8 crossings, clock spread and macro taps on the final database |
+| `make signoff` | rebuilds through the views, runs `signoff run signoff/erding_sfp.toml` in full and every check above, and fails if any fails |
 | `signoff run signoff/erding_sfp.toml --only bench` | the testbench on the RTL |
 | `python3 model/generate_cases.py` | rewrites `tests/cases/` from the reference model |
 
-Make `build/` a link to a folder with room for the databases (a placed run
-needs about 1 GB). Every stage reruns when the content of its inputs changes.
+Make `build/` a link to a folder with room for the databases (a routed run
+needs about 2 GB, and detailed routing 21 GB of memory). Every stage reruns when the content of its inputs changes.
+A whole sign-off run took 72 minutes with 4 jobs and up to 43 GB of memory.
 `make ci` took 65 minutes on 4 threads from an empty build folder, 31 of them
 in global placement of the 143,000 cells.
 
