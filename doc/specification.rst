@@ -363,6 +363,19 @@ location: chains 0 to 7 on ``core_clk`` flops in eight bands along the strip,
 chain 8 on the ``cfg_clk`` flops. The SDFH cells have only an inverted
 output, so the chains invert at every stage.
 
+Routing and timing closure
+--------------------------
+
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing holds back
+half of M2, which carries the cells' pin access and the rails' vias, 30% of
+M3 and 15% of the layers above, and every row is filled with fill and decap
+cells before detailed routing. Timing left after routing is closed by an
+ECO on the routed database: each tie load gets its own tie cell, slew is
+repaired, setup is repaired by sizing and Vt swaps (SLVT within the 25%
+cap), hold by buffers with a 5 ps margin, and every net on a changed cell
+or on a macro pin is routed again. Setup buffering is left out of the ECO,
+because at 160,000 cells it made no progress on global-route parasitics.
+
 Units
 -----
 
