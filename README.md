@@ -106,9 +106,10 @@ installed sign-off command, whose verdict SIGNOFF PASS is the only sign-off.
 | `python3 model/generate_cases.py` | rewrites `tests/cases/` from the reference model |
 
 Make `build/` a link to a folder with room for the databases (a routed run
-needs about 2 GB, and detailed routing 21 GB of memory). Every stage reruns when the content of its inputs changes.
-A whole sign-off run took 72 minutes with 4 jobs and up to 43 GB of memory.
-`make ci` took 65 minutes on 4 threads from an empty build folder, 31 of them
+needs about 2 GB). Every stage reruns when the content of its inputs
+changes. Detailed routing takes up to 24 GB of memory, and a whole sign-off
+run took 72 minutes with 4 jobs and up to 43 GB, so the two must not share
+the machine. `make ci` took 65 minutes on 4 threads from an empty build folder, 31 of them
 in global placement of the 143,000 cells.
 
 ## Layout of the repository
