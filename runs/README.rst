@@ -114,13 +114,13 @@ that decided something.
      - ``signoff_01.rst``
    * - ``eco-01``
      - routed ``route-01``
-     - repair done, detailed routing stopped (DRT-0206)
-     - -0.06
-     - -0.0001
-     - +5.0
-     - 
-     - 
-     - 
+     - ECO with incremental routing (second attempt)
+     - -15.2
+     - -0.17
+     - +2.1
+     - 0
+     - 0
+     - 163,978
      - 
      - ``eco_01.rst``
    * - ``route-02``

@@ -1,16 +1,18 @@
 Timing ECO on the routed database
 =================================
 
-``eco-01`` ran ``flow/eco.tcl`` of commit ``4efba0a`` on the routed
-database of ``route-01``, on 6 threads: extraction with the kit's rules,
-one tie cell for each tie load, slew repair, setup repair by sizing and Vt
+``eco-01`` ran ``flow/eco.tcl`` on the routed database of ``route-01``:
+first at commit ``4efba0a`` on 6 threads, then at commit ``fa2a1db`` on 8
+threads, which completed in 88 minutes with 25.7 GB. Each attempt ran
+extraction with the kit's rules, one tie cell for each tie load, slew repair, setup repair by sizing and Vt
 swaps only, hold repair, detailed placement, and incremental global and
 detailed routing of every net on a new, resized or moved cell.
 
 Results
 -------
 
-From ``eco_01/eco_excerpt.txt``:
+From ``eco_01/eco_excerpt.txt``, ``eco_01/attempt1_excerpt.txt`` and
+``eco_01/setup_endpoints.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -27,10 +29,16 @@ From ``eco_01/eco_excerpt.txt``:
      - 407 cells resized (358 of them to a faster Vt), 23 pin swaps, 173 s; WNS -0.06 ps on one endpoint
    * - Hold repair
      - 3,533 buffers, 93 s; WNS +5.0 ps with the 5 ps margin
-   * - Rerouting
+   * - Rerouting, first attempt
      - 14,977 nets
-   * - Detailed routing
+   * - Rerouting, second attempt
+     - 16,163 nets, every net on a macro pin included
+   * - Detailed routing, first attempt
      - 17,107 violations after the first pass (24 minutes, 23.7 GB), then DRT-0206: the read data pin ``rdata_out[21]`` of bank 2 was not reached
+   * - Detailed routing, second attempt
+     - 23,229 violations after the first pass, then 2,223, 1,353, 28, 2, 2 and 0; 70 minutes
+   * - After the ECO, extracted again
+     - SS setup WNS -15.2 ps, TNS -0.17 ns (10 endpoints); FF hold WNS +2.1 ps, TNS 0
 
 A first version of the ECO, without the tie and slew steps, reached the same
 setup and hold figures before it was stopped at detailed routing, once
@@ -45,7 +53,14 @@ every net on a macro pin as well.
 Unchecked
 ---------
 
-No database was written, so the repair above is not in any signed-off
-design. The leaf clock net behind ``window.load_output_gate``, which misses the
+The second attempt's database (``7_2_eco.odb``) has not been through a whole
+sign-off run, so its figures are the flow's own: the same extraction rules
+and constraints that gave -126.1 ps before the ECO, as sign-off did in
+``signoff-01``, with ``scan_en`` free so that both modes' paths are timed.
+The ten setup misses left after the ECO lie on other paths than before
+(the slope products of the transaxial integrator, voxel FIFO entries, two
+bank accumulators and ``vout_tdata[30]``): the 3,533 hold buffers and the
+rerouting moved them. A second sizing round on this database is the next
+step. The leaf clock net behind ``window.load_output_gate``, which misses the
 clock slew limit at TT, is not repaired by the ECO. Buffering for setup was
 left out because it printed no progress in 35 minutes on the global routes.

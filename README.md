@@ -26,8 +26,8 @@ with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 937.5 ps, 5% OCV, 28 ps uncertainty | WNS >= 0 | -126.1 ps on 616 endpoints, routed | `signoff-01` |
-| Hold at FF and SS, both modes | >= 0 | -46.5 ps at FF, -44.5 ps at SS | `signoff-01` |
+| Setup at SS, 937.5 ps, 5% OCV, 28 ps uncertainty | WNS >= 0 | -126.1 ps on 616 endpoints, routed; -15.2 ps on 10 endpoints after the ECO (the flow's extraction, not yet signed) | `signoff-01`, `eco-01` |
+| Hold at FF and SS, both modes | >= 0 | -46.5 ps at FF, -44.5 ps at SS; +2.1 ps at FF after the ECO (not yet signed) | `signoff-01`, `eco-01` |
 | Input and output budgets: voxel, window, AXI4-Lite | 375, 420, 1,030 ps | constrained as specified (`sdc` passes), port skew 38.9 ps; hold from `scan_in[8]` is among the hold misses | `signoff-01` |
 | Slew, capacitance | Liberty and SDC limits | 391 pins over 320 ps at SS (one tie cell, scan-enable branches) | `signoff-01` |
 | Clock slew at TT | <= 60 ps | 94.8 ps on 13 pins | `signoff-01` |
@@ -43,7 +43,9 @@ with its figure.
 
 The figures come from the runs listed in `runs/README.rst`: `signoff-01`
 judged the final database of `route-01`, which was routed from `cts-01` by
-the routing scripts of commit `e51dbb2` and signed at commit `1ff833f`. The
+the routing scripts of commit `e51dbb2` and signed at commit `1ff833f`;
+`eco-01` ran the ECO script of commit `fa2a1db` on the same routed
+database. The
 RTL is frozen at commit `9348842`, and the outline (395.28 x 98.82 um die,
 378.0 x 94.5 um core, pins on the north and west edges) is fixed with it.
 
@@ -64,14 +66,14 @@ four-state reset simulation.
 Open, listed in `signoff/pending`:
 
 - Setup and hold after routing (`signoff-01`). The scripted ECO on the
-  routed database (`flow/eco.tcl`, run `eco-01`) sized the design to
-  -0.06 ps at SS and repaired hold to +5.0 ps on extracted parasitics, but
-  its incremental detailed routing stopped with DRT-0206 on a macro pin.
-  The script now reroutes every net on a macro pin as well; that run is
-  described in `runs/eco_01.rst`.
+  routed database (`flow/eco.tcl`, run `eco-01`) completed in its second
+  attempt, with every net on a macro pin rerouted: no routing violation, SS
+  setup -15.2 ps on 10 endpoints (TNS -0.17 ns) and FF hold +2.1 ps, on the
+  flow's own extraction. Its database has not been through a whole sign-off
+  run, and a second sizing round is the next step (`runs/eco_01.rst`).
 - Signal slew from a single tie cell with 170 loads and slow scan-enable
   branches. Placement and the ECO now give each tie load its own tie cell
-  and repair slew; no signed-off database has them yet.
+  and repair slew; the ECO's database has them, but no signed-off one.
 - Clock slew at TT on one leaf net behind `window.load_output_gate`, and the
   project's clock limits on the routed `cts-01` trees: 149.4 ps of spread at
   SS (limit 120 ps) and three macro taps outside the 10 to 40 ps window. The
