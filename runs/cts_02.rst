@@ -71,5 +71,7 @@ lies inside one gate (``window.load_output_gate``, whose registers span
 140 um and arrive from 472 to 552 ps at SS). The two sessions together equal
 the committed script bar one comment; the script has not run in one piece.
 Global routing of this database (``route-02``) had no overflow (SS setup
--119.2 ps and FF hold -8.3 ps on the global routes); it has not been routed
-in detail.
+-119.2 ps and FF hold -8.3 ps on the global routes). Its detailed routing
+was started on 4 threads and stopped in pin access, to leave the machine's
+memory to the ECO and the sign-off run, so it has not been routed in
+detail.

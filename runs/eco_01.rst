@@ -40,6 +40,15 @@ From ``eco_01/eco_excerpt.txt``, ``eco_01/attempt1_excerpt.txt`` and
    * - After the ECO, extracted again
      - SS setup WNS -15.2 ps, TNS -0.17 ns (10 endpoints); FF hold WNS +2.1 ps, TNS 0
 
+The project's own checks on the ECO's final database
+(``eco_01/own_checks.txt``) pass bar the clock report: 1,840 slice
+registers in their slices, the feed points, 1.74% SLVT of 163,978 cells, the
+floorplan, and the scan shift through all nine chains of its netlist. The
+clock report fails as on ``route-01``: 148.5 ps of spread at SS and banks 1,
+5 and 6 leading their slice registers by 43.6, 58.4 and 51.8 ps at SS (bank
+5 by 43.0 ps at FF), since the ECO leaves the clock trees of ``cts-01`` as
+they are.
+
 A first version of the ECO, without the tie and slew steps, reached the same
 setup and hold figures before it was stopped at detailed routing, once
 ``signoff-01`` had shown the slew misses.
