@@ -85,6 +85,21 @@ Open, listed in `signoff/pending`:
 - Mutants: 25 of 30 over all modules against a bar of 26. The survivors are
   equivalent or unobservable (see `signoff/pending`).
 
+Known weaknesses, not yet mended:
+
+- `s_axil_rdata[31:24]` come from a register that always holds zero, not
+  from a tie.
+- Each clock domain uses the other domain's synchronized reset as a plain
+  level, so a few flops of the other domain can go metastable at the instant
+  a reset asserts.
+- The `rtl` check rests 64 of 51,798 compare points on 20,000 random cycles
+  rather than a proof.
+- Hold repair in `cts-02` adds about three cells for each insertion it
+  reports, and uses the HB delay cells that the platform's settings bar;
+  whether sign-off accepts them has not been seen.
+- Setup repair after routing sizes and swaps Vt only, since buffering made
+  no progress at this size.
+
 ## Tools
 
 The project needs OpenROAD, Yosys (with `read_slang`), Verilator, Icarus
