@@ -17,6 +17,9 @@ LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 VIEWS := $(BUILD_DIR)/views
 SIGNOFF_OUT ?= build/signoff/$(notdir $(BUILD_DIR))
+# A whole sign-off run peaks near 43 GB at 4 jobs, so its job count is set apart from THREADS
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 
 .PHONY: synth floorplan scan slices global-place place check-global-place check-floorplan early clean FORCE
@@ -420,7 +423,7 @@ SIGNOFF_CHECKS := four-state check-slvt scan-shift check-floorplan check-slices 
 signoff: final views
 	@summary=$(LOGS)/signoff_summary.txt; rm -f $$summary; \
 	echo "Sign-off command on $(BUILD_DIR), log in $(LOGS)/signoff_run.log"; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS) > $(LOGS)/signoff_run.log 2>&1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_run.log 2>&1; \
 	status=$$?; verdict=$$(grep "^SIGNOFF " $(LOGS)/signoff_run.log | tail -1); \
 	if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]; then result=PASS; else result=FAIL; fi; \
 	echo "$$result signoff: $${verdict:-no verdict, exit $$status}" | tee -a $$summary; \
