@@ -24,9 +24,10 @@ proc report_slack {stage} {
   set tns [sta::total_negative_slack -max -corner slow]
   set hold_wns [sta::worst_slack -min -corner fast]
   set hold_tns [sta::total_negative_slack -min -corner fast]
-  puts [format "%s: SS setup WNS %.1f ps, TNS %.1f ps; FF hold WNS %.1f ps, TNS %.1f ps" \
-    $stage $wns $tns $hold_wns $hold_tns]
-  return [list $wns $tns $hold_wns $hold_tns]
+  set slow_hold_wns [sta::worst_slack -min -corner slow]
+  puts [format "%s: SS setup WNS %.1f ps, TNS %.1f ps; FF hold WNS %.1f ps, TNS %.1f ps; SS hold WNS %.1f ps" \
+    $stage $wns $tns $hold_wns $hold_tns $slow_hold_wns]
+  return [list $wns $tns $hold_wns $hold_tns $slow_hold_wns]
 }
 set before [report_slack "Routed"]
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $report_dir/7_2_eco_before_endpoints.txt
@@ -46,7 +47,10 @@ global_route -start_incremental
 # A single tie cell drove 170 loads at 745 ps of slew.
 repair_tie_fanout -separation 1.0 [join $tie_low /]
 repair_tie_fanout -separation 1.0 [join $tie_high /]
-repair_design
+
+# Repair slew with a margin. Sign-off's extraction of route-03 read 7 pins up to 329 ps against the
+# 320 ps limit, which the flow's own parasitics showed inside it.
+repair_design -slew_margin 10
 step_done "Design repair"
 
 # Repair setup by sizing and Vt swaps only, then hold
@@ -127,11 +131,12 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $r
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew capacitance fanout} > $report_dir/7_2_eco_paths.txt
 set summary [open $report_dir/7_2_eco_summary.txt w]
 foreach label {before after} {
-  lassign [set $label] wns tns hold_wns hold_tns
+  lassign [set $label] wns tns hold_wns hold_tns slow_hold_wns
   puts $summary [format "%s_ss_setup_wns_ps %.1f" $label $wns]
   puts $summary [format "%s_ss_setup_tns_ps %.1f" $label $tns]
   puts $summary [format "%s_ff_hold_wns_ps %.1f" $label $hold_wns]
   puts $summary [format "%s_ff_hold_tns_ps %.1f" $label $hold_tns]
+  puts $summary [format "%s_ss_hold_wns_ps %.1f" $label $slow_hold_wns]
 }
 puts $summary "rerouted_nets [dict size $touched]"
 close $summary
