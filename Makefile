@@ -214,6 +214,66 @@ $(VIEWS)/$(DESIGN)_ff.lib: $(VIEWS)/$(DESIGN).spef
 $(VIEWS)/$(DESIGN).%.sdc: $(STAMPS)/views.sum
 	VIEW=sdc MODE=$* TIMING_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/9_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/9_sdc_$*.log; exit 1; }
 
+# View check: the LEF against the final database, and each timing model against the block's own
+# timing on the SPEF view, with the block and the model in sessions of their own at each corner
+VIEWS_CHECK_DIR ?= $(BUILD_DIR)/check_views
+VIEWS_LEF ?= $(VIEWS)/$(DESIGN).lef
+VIEWS_LIBERTY_slow ?= $(VIEWS)/$(DESIGN)_ss.lib
+VIEWS_LIBERTY_fast ?= $(VIEWS)/$(DESIGN)_ff.lib
+VIEWS_STEPS ?= lef block model
+VIEWS_CORNERS ?= slow fast
+.PHONY: check-views
+check-views:
+	@mkdir -p $(LOGS) $(VIEWS_CHECK_DIR)
+	@export CHECK_DB=$(CHECK_DB) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_LEF=$(VIEWS_LEF) VIEWS_CORNERS="$(VIEWS_CORNERS)"; \
+	status=0; \
+	session() { \
+	  log=$(LOGS)/check_views_$$1.log; echo "View check $$1, log in $$log"; \
+	  VIEWS_CHECK=$$2 TIMING_CORNER=$$3 VIEWS_LIBERTY=$$4 $(OPENROAD) flow/check_views.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(miss|FAIL|PASS|Port|LEF size|Signal pins|Supply pin|Obstructions|No port|Error|\[ERROR)|: (-?[0-9.]+ ps|no path)| (SS|FF) " $$log; \
+	  tail -1 $$log | grep -q "^\(PASS\|Wrote\)" || status=1; \
+	}; \
+	if [[ " $(VIEWS_STEPS) " == *" lef "* ]]; then session lef lef slow; fi; \
+	for corner in $(VIEWS_CORNERS); do \
+	  case $$corner in slow) liberty=$(VIEWS_LIBERTY_slow);; fast) liberty=$(VIEWS_LIBERTY_fast);; esac; \
+	  if [[ " $(VIEWS_STEPS) " == *" block "* ]]; then session block_$$corner block $$corner; fi; \
+	  if [[ " $(VIEWS_STEPS) " == *" model "* ]]; then session model_$$corner model $$corner $$liberty; fi; \
+	done; \
+	if [[ " $(VIEWS_STEPS) " == *" model "* ]]; then session compare compare slow; fi; \
+	if [ $$status -ne 0 ]; then echo "FAIL check-views"; exit 1; fi; \
+	echo "PASS check-views"
+
+# Bad views, each of which must fail the view check: a signal pin moved to the south edge, a
+# supply rail on M8, a SIZE that can't be parsed, and the FF model timed at SS against the block
+# figures of the last check
+VIEWS_BAD_DIR := $(VIEWS_CHECK_DIR)/bad
+.PHONY: check-views-test
+check-views-test:
+	@mkdir -p $(VIEWS_BAD_DIR)/ff_at_ss
+	@lef=$(VIEWS)/$(DESIGN).lef; bad=$(VIEWS_BAD_DIR); \
+	test -f $$lef -a -f $(VIEWS_CHECK_DIR)/block_slow.txt || { echo "FAIL check-views-test: run make views check-views first"; exit 1; }; \
+	awk '/^  PIN vout_tdata\[0\]$$/ {pin = 1} pin && /^ *RECT / {$$3 = 0; $$5 = 0.2; pin = 0} {print}' $$lef > $$bad/south_pin.lef; \
+	sed '/^  PIN VDD$$/,/^  END VDD$$/ s/^      LAYER M7 ;/      LAYER M8 ;\n        RECT  0 5.256 395.28 5.544 ;\n      LAYER M7 ;/' $$lef > $$bad/m8_rail.lef; \
+	sed 's/^  SIZE \(.*\) BY \(.*\) ;/  SIZE \1 \2 ;/' $$lef > $$bad/size_syntax.lef; \
+	cp $(VIEWS_CHECK_DIR)/block_slow.txt $(VIEWS_CHECK_DIR)/$(DESIGN)_wrapper.v $$bad/ff_at_ss/; \
+	failed=0; cases=0; \
+	for case in south_pin m8_rail size_syntax ff_at_ss; do \
+	  cases=$$((cases + 1)); \
+	  if [ $$case = ff_at_ss ]; then \
+	    options="VIEWS_STEPS=model VIEWS_CORNERS=slow VIEWS_CHECK_DIR=$$bad/ff_at_ss VIEWS_LIBERTY_slow=$(VIEWS)/$(DESIGN)_ff.lib"; \
+	  else \
+	    options="VIEWS_STEPS=lef VIEWS_LEF=$$bad/$$case.lef"; \
+	  fi; \
+	  echo "Bad view $$case"; \
+	  if $(MAKE) --no-print-directory check-views $$options LOGS=$$bad/logs_$$case > $$bad/$$case.log 2>&1; then \
+	    echo "miss: the check passed $$case"; \
+	  else \
+	    failed=$$((failed + 1)); grep -E "^(miss|FAIL views)" $$bad/$$case.log | head -5; \
+	  fi; \
+	done; \
+	if [ $$failed -ne $$cases ]; then echo "FAIL check-views-test: $$failed of $$cases bad views failed the check"; exit 1; fi; \
+	echo "PASS check-views-test: $$cases of $$cases bad views failed the check"
+
 # Correlation of the wire estimates with extraction on one routed run: the worst paths of the
 # extraction are timed again on placement and global-route estimates from RC_FILE
 CORRELATE_DIR ?= $(BUILD_DIR)/correlate_rc

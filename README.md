@@ -122,6 +122,7 @@ installed sign-off command, whose verdict SIGNOFF PASS is the only sign-off.
 | `make check-slices`, `make check-feeds`, `make check-clocks` | slice registers in their slices, feed points at the M8 crossings, clock spread and macro taps on the final database |
 | `make chip-slices` | the slice script on a chip database that holds the block as one instance (see the integration notes, section Slices in the chip) |
 | `make signoff` | rebuilds through the views, runs `signoff run signoff/erding_sfp.toml` in full and every check above, and fails if any fails |
+| `make check-views` | holds the LEF to the die, pin edges and layers of the final database, and the SS and FF timing models within 10 ps of the block's own timing on its SPEF at a few ports; `make check-views-test` gives it bad views that must fail |
 | `signoff run signoff/erding_sfp.toml --only bench` | the testbench on the RTL |
 | `python3 model/generate_cases.py` | rewrites `tests/cases/` from the reference model |
 
