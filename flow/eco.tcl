@@ -43,6 +43,100 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Buffer register groups that see slow clock edges
+# A leaf net whose registers lie across a bank macro from its buffer is routed around the macro.
+# On route-03 such registers read 90 ps of clock slew at TT (limit 60 ps) and 94 ps at SS, which
+# the tree stage's placement estimates did not show. Each group of registers on such a net with a
+# clock pin over the limit gets a buffer of its own at its centre. Wire sets these slews, which
+# read about 3% higher at SS than at TT. Clock gates have a higher limit, since the delay chains
+# ahead of them set their slews, which read 62 to 67 ps at SS and inside the limit at TT, while a
+# gate that setup repair cloned away from its clock net read 118 ps at SS.
+set register_clock_slew_limit 60.0
+set gate_clock_slew_limit 75.0
+set group_distance 10.0
+set slow_clock_pins [dict create]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set clock_slew_limit $register_clock_slew_limit
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set clock_slew_limit $gate_clock_slew_limit
+  }
+  set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+  if {$slew > $clock_slew_limit} {
+    dict lappend slow_clock_pins [[$clock_pin getNet] getName] $clock_pin
+    puts [format "%s/CLK: %.1f ps" [$inst getName] $slew]
+  }
+}
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set clock_split_count 0
+dict for {net_name slow_pins} $slow_clock_pins {
+  set net [$block findNet $net_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+
+  # Group the loads by single linkage
+  set groups {}
+  foreach iterm $loads {
+    lassign [pin_location $iterm] x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach other $group {
+        lassign [pin_location $other] other_x other_y
+        if {abs($x - $other_x) + abs($y - $other_y) <= $group_distance} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [linsert $rest end [linsert $joined end $iterm]]
+  }
+
+  foreach group $groups {
+    set slow 0
+    foreach iterm $group {
+      if {$iterm in $slow_pins} {
+        set slow 1
+      }
+    }
+    if {!$slow} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $group {
+      lassign [pin_location $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
+      -load_pins [lmap iterm $group { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
+      -location $centre -buffer_name clock_split -net_name clock_split_net
+    [[lindex $group 0] getNet] setSigType CLOCK
+    puts [format "%s: buffer for %d loads at %.1f %.1f" $net_name [llength $group] {*}$centre]
+    incr clock_split_count
+  }
+}
+puts "Clock buffers added: $clock_split_count"
+
 # Give each tie load a tie cell of its own, and repair slew, capacitance and fanout
 # A single tie cell drove 170 loads at 745 ps of slew.
 repair_tie_fanout -separation 1.0 [join $tie_low /]
@@ -139,4 +233,5 @@ foreach label {before after} {
   puts $summary [format "%s_ss_hold_wns_ps %.1f" $label $slow_hold_wns]
 }
 puts $summary "rerouted_nets [dict size $touched]"
+puts $summary "clock_split_buffers $clock_split_count"
 close $summary
