@@ -204,12 +204,16 @@ $(VIEWS)/$(DESIGN).v: $(STAMPS)/views.sum
 $(VIEWS)/$(DESIGN).spef: $(STAMPS)/views.sum
 	VIEW=spef TIMING_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/9_spef.log 2>&1 || { tail -20 $(LOGS)/9_spef.log; exit 1; }
 
-# Write each timing model in a session with its corner alone
-$(VIEWS)/$(DESIGN)_ss.lib: $(VIEWS)/$(DESIGN).spef
-	VIEW=liberty TIMING_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/9_liberty_ss.log 2>&1 || { tail -20 $(LOGS)/9_liberty_ss.log; exit 1; }
+# Write each timing model in a session with its corner alone, then add to its input checks the
+# slack that the block's ports lose to the derates. A model that fails either step is removed,
+# so that make writes it again.
+$(VIEWS)/$(DESIGN)_ss.lib: $(VIEWS)/$(DESIGN).spef flow/liberty_ocv.py
+	VIEW=liberty TIMING_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/9_liberty_ss.log 2>&1 || { tail -20 $(LOGS)/9_liberty_ss.log; rm -f $@; exit 1; }
+	python3 flow/liberty_ocv.py $@ $(VIEWS)/$(DESIGN)_ss_ocv.txt || { rm -f $@; exit 1; }
 
-$(VIEWS)/$(DESIGN)_ff.lib: $(VIEWS)/$(DESIGN).spef
-	VIEW=liberty TIMING_CORNER=fast $(OPENROAD) flow/views.tcl > $(LOGS)/9_liberty_ff.log 2>&1 || { tail -20 $(LOGS)/9_liberty_ff.log; exit 1; }
+$(VIEWS)/$(DESIGN)_ff.lib: $(VIEWS)/$(DESIGN).spef flow/liberty_ocv.py
+	VIEW=liberty TIMING_CORNER=fast $(OPENROAD) flow/views.tcl > $(LOGS)/9_liberty_ff.log 2>&1 || { tail -20 $(LOGS)/9_liberty_ff.log; rm -f $@; exit 1; }
+	python3 flow/liberty_ocv.py $@ $(VIEWS)/$(DESIGN)_ff_ocv.txt || { rm -f $@; exit 1; }
 
 $(VIEWS)/$(DESIGN).%.sdc: $(STAMPS)/views.sum
 	VIEW=sdc MODE=$* TIMING_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/9_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/9_sdc_$*.log; exit 1; }

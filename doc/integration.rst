@@ -169,7 +169,11 @@ Hand-off views
 
 The repository builds every view from its own checkout. The SS and FF timing
 models are each written in a session of their own, so that the settings of one
-corner cannot reach the other.
+corner cannot reach the other. The setup and hold constraints of each input
+pin include the slack that the block loses at that port to the OCV derates,
+added as one constant per pin that is found with an ideal edge at the port
+and listed beside the model (``erding_sfp_ss_ocv.txt``), so the margin is exact
+only if you drive the pin with a sharp edge.
 
 .. list-table::
    :header-rows: 1
