@@ -255,3 +255,14 @@ that decided something.
      - 
      - 
      - ``route_03.rst``
+   * - ``signoff-03``
+     - final database of ``route-03``
+     - sign-off parasitics, slack, electrical and clocks: FAIL
+     - -16.4
+     - -0.03
+     - -11.7
+     - 0
+     - 0
+     - 
+     - 
+     - ``signoff_03.rst``
