@@ -532,8 +532,10 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # Repair setup at both corners, SLVT allowed
+# Gate cloning stays off, since it cloned window.skid_gate's clock gate onto the leaf net of the
+# original, 118 ps of clock slew at SS away from its buffer.
 set_dont_use $dont_use
-repair_timing -setup -repair_tns 20 -max_utilization 75
+repair_timing -setup -repair_tns 20 -skip_gate_cloning -max_utilization 75
 step_done "Setup repair"
 
 # Repair hold at both corners with the hold buffers HB1 to HB4 freed. The platform bars them

@@ -60,7 +60,7 @@ report_slack "After design repair"
 # reaches its floor within 300 moves, at a bank loop whose launch clock arrives late. More
 # passes there gained 3.3 ns of TNS in 15 minutes, where single passes over all endpoints
 # gained 11 ns in 10 minutes.
-repair_timing -setup -verbose -max_iterations 300 -max_utilization 80
+repair_timing -setup -verbose -max_iterations 300 -skip_gate_cloning -max_utilization 80
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_setup.rpt
