@@ -154,10 +154,13 @@ repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -ma
 step_done "Setup repair"
 repair_timing -hold -hold_margin 5 -max_utilization 80
 step_done "Hold repair"
-# Legalize the new and resized cells without mirroring the rest
-# optimize_mirroring flipped 71,037 routed cells in the clean rebuild's ECO, so that 119,108 nets
-# lost their wires and were routed again.
 detailed_placement
+
+# Mirror cells to shorten wires, which strips most nets below
+# Mirroring flips most cells, so nearly every net is routed again (119,108 nets in the clean
+# rebuild). Legalizing without it left 3,290 nets to route, and the router then stopped on
+# 7,588 nets with broken connectivity that the ECO had not touched.
+optimize_mirroring
 
 # Strip the wires of every net on a new, resized or moved cell, so the router connects its pins
 # anew. The router keeps existing wires as they are, so a net whose pins moved would stay open.
