@@ -45,12 +45,6 @@ modes = ["func"]
 stages = 2
 reason = "asynchronous at the pins. Each is sampled by first_stage and second_stage on its own clock, and second_stage feeds only the domain reset register and the ready clears."
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive while it shifts. The synchronizer flops are plain scan flops on the chains, and no chain ends on a first stage."
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
