@@ -266,3 +266,47 @@ that decided something.
      - 
      - 
      - ``signoff_03.rst``
+   * - ``rebuild-01``
+     - frozen RTL, clean checkout of ``d58b20b``
+     - ``make signoff`` from an empty folder: placement -5.3 ps, trees -22.6 ps, global routes repaired to +0.1 ps (hold +5.0 ps), detailed routing, extraction
+     - -8.4
+     - -0.01
+     - -9.4
+     - 0
+     - 0
+     - 147,090 placed
+     - 59.6%
+     - ``rebuild_01.rst``
+   * - ``eco-03``
+     - routed ``rebuild-01``
+     - ECO with mirroring: 119,108 nets routed again
+     - +10.2
+     - 0
+     - -8.8
+     - 0
+     - 0
+     - 
+     - 
+     - ``rebuild_01.rst``
+   * - ``eco-04``
+     - routed ``rebuild-01``
+     - ECO without mirroring: detailed routing stopped on 7,588 broken nets
+     - 
+     - 
+     - 
+     - 0
+     - not routed
+     - 
+     - 
+     - ``rebuild_01.rst``
+   * - ``signoff-04``
+     - final database of ``eco-03``
+     - whole sign-off run with ``--record``: SIGNOFF FAIL
+     - +10.2
+     - 0
+     - -8.8
+     - 0
+     - 0
+     - 
+     - 
+     - ``signoff_04.rst``

@@ -11,96 +11,99 @@ adds the weighted window samples to the voxel's running sum. The block,
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture shows the routed block of run `route-03` (the frozen RTL,
-before the ECO): the eight bank macros (dark) upright on the south edge in
-four mirrored pairs, flip-flops in blue and logic in green. The outline is
-fixed at RTL freeze: a die of 395.28 x 98.82 um around a core of 378.0 x
-94.5 um (4:1), 54.30% utilized at the floorplan by the frozen RTL.
+The picture shows the routed block of the clean rebuild `rebuild-01`
+after its ECO (`eco-03`): the eight bank macros (dark) upright on the south
+edge in four mirrored pairs, flip-flops in blue and logic in green. The
+outline is fixed at RTL freeze: a die of 395.28 x 98.82 um around a core of
+378.0 x 94.5 um (4:1), 54.30% utilized at the floorplan by the frozen RTL.
 
 ## Targets and results
 
-The block is **not signed off**. The RTL is frozen at commit `bc1ce06`
-(reset domain crossing reworked, `s_axil_rdata[31:24]` tied). On that RTL
-the flow has run through placement, clock trees, repaired global routes and
-detailed routing with no violation (`route-03`); its ECO has not run to the
-end, and no database of it has been through sign-off yet. The signed figures below come from the RTL before the reset
-change: the whole run `signoff-01` on `route-01`, and `signoff-02` (slack,
-electrical and clock groups) on the routed ECO `eco-01`. Every miss is
-listed in `signoff/pending` with its figure.
+The block is **not signed off**. The RTL is frozen at commit `bc1ce06`.
+`make signoff` ran once from a clean checkout with an empty build folder
+(`rebuild-01`, flow files of commit `d58b20b`, sign-off configuration of
+`61e7e7e`), and its whole sign-off run `signoff-04` with `--record` ended
+SIGNOFF FAIL. It wrote the first row of `runs/signoff.csv`. Setup, slew and
+clock slew pass in every mode and corner; hold misses by up to 8.8 ps on
+scan inputs, and the mutant score is one short. The other failed groups
+failed on stale pending rows and on one crossing entry, all removed since.
+Every figure below is from `signoff-04` unless another run is named, and every
+miss is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 937.5 ps, 5% OCV, 28 ps uncertainty | WNS >= 0 | -16.5 ps on 44 endpoints after the ECO (-126.1 ps before it); new RTL routed, before its ECO: -16.9 ps on 2 endpoints on the flow's extraction | `signoff-02`, `signoff-01`, `route-03` |
-| Hold, both modes, SS, TT and FF | >= 0 | met, worst +2.1 ps at FF after the ECO; new RTL routed, before its ECO: -11.9 ps at FF (TNS -0.25 ns) on the flow's extraction | `signoff-02`, `route-03` |
-| Input and output budgets: voxel, window, AXI4-Lite | 375, 420, 1,030 ps | constrained as specified (`sdc` passes), port skew 38.1 ps; the worst setup path runs from `wdrain_tready` into a clock gate enable | `signoff-02` |
-| Slew, capacitance, fanout | Liberty and SDC limits | 36 pins over 320 ps at SS, worst 344.6 ps; capacitance and fanout met | `signoff-02` |
-| Clock slew at TT | <= 60 ps | 90.7 ps on 13 pins of one leaf net; the split leaves of the new clock script give 48.3 ps at TT on placement parasitics | `signoff-02`, `cts-03` |
-| Clock spread at SS, macro taps 10 to 40 ps ahead | 120 ps, 10 to 40 ps | new RTL: 80.0 ps, taps 18.6 to 38.1 ps at SS and 11.6 to 21.0 ps at FF, on placement parasitics | `cts-04` |
-| SLVT share | <= 25% of cells | 1.74% after the ECO; new RTL 2.7% placed | `eco-01`, `place-06` |
-| Static IR drop per rail at SS | <= 3% | 2.10% (13.2 mV) at 102.3 mW, fed at the M8 crossings | `signoff-01` |
-| Slice registers in their slices, routed | all | 1,840 of 1,840 | `route-01`, `make check-slices` |
-| Routing, DRC, LVS | no marker | clean (DRC on 80 of 400 windows) | `signoff-01` |
-| Die area | <= 39,062 um2 | 39,061.6 um2 | outline |
-| Utilization at floorplan | 54% | 54.30%; 52.76% as synthesized after placement | `place-06`, `make check-floorplan` |
-| Forward and backprojection throughput | >= 0.9 voxel/cycle | 0.946 and 0.954 on the new RTL | bench `+test=workload` |
-| Testbench on RTL | all runs pass | 12 of 12 runs on the new RTL; gate level 24 of 24 on the RTL before the change | bench, `signoff-01` |
-| Line and branch coverage | >= 90% | 99.61% and 98.88% on the new RTL | bench |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (pending), 18 of 20 in control, on the new RTL | mutants |
+| Setup, 937.5 ps, 5% OCV, 28 ps uncertainty, every mode and corner | WNS >= 0 | met, +10.2 ps at SS | `signoff-04` |
+| Hold, both modes, SS, TT and FF | >= 0 | -8.8 ps at FF on 46 scan inputs (TNS -73 ps), -1.0 ps at SS and -2.6 ps at TT on one | `signoff-04` |
+| Input and output budgets: voxel, window, AXI4-Lite | 375, 420, 1,030 ps | constrained as specified (`sdc` passes), core_clk port skew 46.1 ps (limit 46.9 ps) | `signoff-04` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, worst slew 288.5 ps at SS | `signoff-04` |
+| Clock slew at TT | <= 60 ps | 33.1 ps | `signoff-04` |
+| Clock spread at SS, macro taps 10 to 40 ps ahead | 120 ps, 10 to 40 ps | spread 120.8 ps at SS (73.6 ps at FF); taps 19.0 to 50.1 ps at SS, banks 0, 1, 5 and 6 over 40 ps; 14.3 to 32.0 ps at FF (pending) | `make check-clocks` on `rebuild-01` |
+| SLVT share | <= 25% of cells | 4.2% | `make check-slvt` on `rebuild-01` |
+| Static IR drop per rail at SS | <= 3% | 2.12% (13.4 mV) on VSS, 1.84% on VDD, at 103.4 mW, fed at the M8 crossings | `signoff-04` |
+| Slice registers in their slices, routed | all | 1,840 of 1,840 | `make check-slices` on `rebuild-01` |
+| Routing, DRC, LVS | no marker | clean (DRC on 80 of 400 windows) | `signoff-04` |
+| Die area | <= 39,062 um2 | 39,061.6 um2 | `signoff-04` |
+| Utilization at floorplan | 54% | 54.30%; 59.6% placed with repair cells | `rebuild-01` |
+| Forward and backprojection throughput | >= 0.9 voxel/cycle | 0.946 and 0.954 | `signoff-04` |
+| Testbench on RTL and netlists | all runs pass | 16 of 16 bench items, gate level 24 of 24 | `signoff-04` |
+| Line and branch coverage | >= 90% | passed (99.61% and 98.88% in the bench's own report) | `signoff-04`, bench |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (pending), control passed | `signoff-04` |
+| Timing models against the block | within 10 ps | 0.0 ps on input checks, within 0.7 ps on clock to output, at SS and FF | `make check-views` on `rebuild-01` |
 
-The figures of the new RTL come from runs of commits `bc1ce06` to `fd75b68`,
-the bench figures from the RTL and bench of `bc1ce06`; `signoff-02` ran with
-the configuration of commit `e003bd6` on the database of `eco-01` (ECO
-script of `fa2a1db` on `route-01`); `signoff-01` ran at `1ff833f`. The runs are in `runs/README.rst`.
+The runs are in `runs/README.rst`; `runs/rebuild_01.rst` and
+`runs/signoff_04.rst` describe the rebuild and its sign-off run.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents, the bit-exact
 reference model and its generated cases, the full RTL with the reworked
 reset synchronizers, the self-checking testbench with the reset-edge cases,
-coverage, constraints for both modes, the flow from synthesis to GDS and
-hand-off views, CI, and these sign-off checks on the routed design of the
-RTL before the reset change: design, bench, coverage, size, structure,
-equivalence, RTL match, crossings, gate-level simulation, placement, macros,
-grid, routing, power, IR drop, DRC, LVS, corners, parasitics, SDC,
-constraints and exceptions. Hold in every mode and corner passed sign-off
-after the ECO (`signoff-02`).
+coverage, constraints for both modes, the flow from an empty folder to GDS,
+hand-off views and the sign-off run, CI, and these sign-off checks on the
+clean rebuild: lock, design, bench, coverage, size, structure, equivalence,
+RTL match, gate-level simulation, placement, macros, grid, routing, power, IR
+drop, DRC, LVS, corners, parasitics, SDC, constraints, exceptions and goals,
+and setup, slew and clock slew within the slack, electrical and clocks
+groups. Crossings passed on the same database with the configuration of
+`290d167`. The project's own checks on the final database passed: four-state reset, SLVT share, scan shift through all nine chains, floorplan and utilization, slices and feed points; the clock check failed at SS (below).
 
 Open, listed in `signoff/pending`:
 
-- The new RTL is routed with no violation but not yet through the ECO or
-  sign-off. Its flow now closes placement with positive slack, builds trees
-  that meet the project's clock figures on placement parasitics, repairs the
-  global routes to +0.2 ps of setup and +3.9 ps of hold, and the routed
-  database reads -16.9 ps of setup on 2 endpoints and -11.9 ps of hold on
-  the flow's extraction (`runs/route_03.rst`).
-- Setup at SS on the last signed database: -16.5 ps on 44 endpoints
-  (`signoff-02`).
-- Signal slew at SS: 36 pins up to 344.6 ps (`signoff-02`).
-- Clock slew at TT on the leaf net behind `window.load_output_gate`
-  (`signoff-02`); the clock script now splits such leaves (`cts-03`).
-- The run record `runs/signoff.csv`, written by the first whole run with
-  `--record` on a database worth recording, and one `make signoff` from a
-  clean checkout.
+- Hold at scan inputs after the ECO (`signoff-04`). The ECO repairs hold to
+  +5 ps on the routed wires, but its mirroring step strips nearly every net,
+  and the new routes take up to 14 ps from short scan hops. Without
+  mirroring (`eco-04`), detailed routing stopped on 7,588 untouched nets of
+  broken connectivity, so mirroring stays until that is understood. Next: a
+  second hold round on the ECO's routed database that strips only the nets
+  it touches, or a margin that covers the reroute.
+- Clock spread (120.8 ps against 120 ps) and four macro taps (41.3 to
+  50.1 ps ahead, window 10 to 40 ps) at SS on the routed rebuild
+  (`make check-clocks`); FF meets both.
 - Mutants: 25 of 30 over all modules against a bar of 26. Each survivor was
-  examined for a difference at the ports, and none was found (see
-  `signoff/pending`).
+  examined for a difference at the ports, and none was found.
+- A whole sign-off run on the current configuration, and `--release`.
 
 Known weaknesses, not yet mended:
 
-- The placement estimate of the accumulation nets, which detour around the
-  macros (routed 1.26 times their Steiner length), still reads optimistic:
-  the global routes of `cts-04` were 63 ps worse than its estimate.
-- The `rtl` check rests 64 of 51,798 compare points on 20,000 random cycles
+- The ECO routes nearly the whole block again (43 minutes), because of the
+  mirroring above.
+- The ECO buffers clock-gate inputs whose slew reads over 75 ps at SS (36 in
+  `eco-03`, on the tree builder's delay nets); sign-off does not judge them,
+  and their effect on the gated branches' balance is left to the ECO's own
+  repairs.
+- The timing models carry the block's OCV on input checks as one constant
+  per pin, found with an ideal edge at the port.
+- The `rtl` check rests 63 of 51,793 compare points on 20,000 random cycles
   rather than a proof.
 - Hold repair uses the HB delay cells that the platform's settings bar for
-  routability; sign-off has no rule against them, and their pin access in
-  detailed routing has not been seen yet.
+  routability; sign-off has no rule against them.
 - The floorplan and scan check would pass a `scan_out` net with two
   drivers; the scan shift simulation catches it.
 - Setup repair after routing sizes and swaps Vt only.
-- In `route-03`, hold delay buffers share names with their nets, so reading
-  its SPEF leaves a few nets unannotated (STA-1652); the clock script now
-  names them apart, which takes effect from the next clock tree run.
+- The core_clk port skew (46.1 ps) sits within 1 ps of its limit.
+- The checks that `make signoff` runs after the sign-off command are makes of
+  their own, which rebuild a stale stage rather than inherit `-o`; in
+  `rebuild-01` one began the ECO again and was stopped.
 
 ## Tools
 
@@ -129,8 +132,11 @@ installed sign-off command, whose verdict SIGNOFF PASS is the only sign-off.
 Make `build/` a link to a folder with room for the databases (a routed run
 needs about 2 GB). Every stage reruns when the content of its inputs
 changes. Detailed routing takes up to 24 GB of memory, and a whole sign-off
-run took 72 minutes with 4 jobs and up to 43 GB, so the two must not share
-the machine. `make ci` took 27 minutes on 4 threads from an empty build
+run took 72 to 85 minutes with 4 jobs and up to 43 GB, so the two must not
+share the machine. The recorded rebuild ran `make signoff THREADS=14
+SIGNOFF_FLAGS=--record` (the flow's results repeat exactly only at the same
+thread count; `SIGNOFF_JOBS` sets the sign-off run's jobs, 4 by default), and
+its stages from an empty folder to the views took 3 hours 4 minutes. `make ci` took 27 minutes on 4 threads from an empty build
 folder at commit `fd75b68`, beside a detailed routing run, 22 of them in
 synthesis through global placement; it ended `ci: 10 passed, 0 failed`.
 
