@@ -137,6 +137,108 @@ dict for {net_name slow_pins} $slow_clock_pins {
 }
 puts "Clock buffers added: $clock_split_count"
 
+# Return the early arrival of a clock pin at one corner, read from the path tags
+proc early_arrival {pin_name corner} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set paths [$vertex path_iterator rise min]
+  set early ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $corner} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$early eq "" || $time < $early} {
+        set early $time
+      }
+    }
+  }
+  $paths finish
+  return $early
+}
+
+# Return the lead of a macro's clock pin over the mean early arrival of its slice registers
+proc tap_lead {name slice_pins corner} {
+  sta::worst_slack_cmd max
+  set arrivals [lmap pin $slice_pins { early_arrival $pin $corner }]
+  set slice [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  return [expr {$slice - [early_arrival "$name/rclk" $corner]}]
+}
+
+# Trim the macro taps again on the routed wires. The tree stage trims them on placement
+# estimates to about 20 ps at SS, and the routed clock wires of the clean rebuild put four
+# banks 41 to 50 ps ahead at SS, outside the window of 10 to 40 ps. Each tap that leads by more
+# than 36 ps at SS gets the delay cell that brings its SS lead nearest 25 ps while its FF lead
+# stays at least 12 ps, so that the reroute after the ECO has room on both sides.
+set trim_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+set tap_trims [dict create]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $macro_master} {
+    continue
+  }
+  set name [$macro getName]
+  regsub {[^.]+\.[^.]+$} $name {} prefix
+  set slice_pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getPlacementStatus] eq "FIRM" && [$master isSequential] && ![$master isBlock]
+        && [string first $prefix [$inst getName]] == 0} {
+      lappend slice_pins "[$inst getName]/CLK"
+    }
+  }
+  set slow_lead [tap_lead $name $slice_pins slow]
+  set fast_lead [tap_lead $name $slice_pins fast]
+  puts [format "%s: %.1f ps ahead at SS, %.1f ps at FF on the routed wires" $name $slow_lead $fast_lead]
+  if {$slow_lead <= 36.0} {
+    continue
+  }
+  set tap [$block findInst "${prefix}memory.clock_tap"]
+  if {$tap eq "NULL"} {
+    puts "$name: no tap buffer found, left as it is"
+    continue
+  }
+  set tap_input [$tap findITerm A]
+  set driver NULL
+  foreach iterm [[$tap_input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match tap_delay* [$driver getName]]} {
+    insert_buffer -buffer_cell [lindex $trim_cells 0] -load_pins [get_pins "[$tap getName]/A"] \
+      -location [lmap coordinate [$tap getLocation] { ord::dbu_to_microns $coordinate }] \
+      -buffer_name tap_trim -net_name tap_trim_net
+    foreach iterm [[$tap_input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  dict set tap_trims $name [dict create driver $driver slice_pins $slice_pins \
+    best [list [[$driver getMaster] getName] $slow_lead $fast_lead]]
+}
+if {[dict size $tap_trims] > 0} {
+  # Try every size on all such taps at once; the leads of the taps hardly touch each other
+  foreach cell $trim_cells {
+    dict for {name trim} $tap_trims {
+      [dict get $trim driver] swapMaster [[ord::get_db] findMaster $cell]
+    }
+    dict for {name trim} $tap_trims {
+      set slow_lead [tap_lead $name [dict get $trim slice_pins] slow]
+      set fast_lead [tap_lead $name [dict get $trim slice_pins] fast]
+      puts [format "%s with %s: %.1f ps ahead at SS, %.1f ps at FF" $name $cell $slow_lead $fast_lead]
+      set best [dict get $trim best]
+      if {$fast_lead >= 12.0 && abs($slow_lead - 25.0) < abs([lindex $best 1] - 25.0)} {
+        dict set tap_trims $name best [list $cell $slow_lead $fast_lead]
+      }
+    }
+  }
+  dict for {name trim} $tap_trims {
+    [dict get $trim driver] swapMaster [[ord::get_db] findMaster [lindex [dict get $trim best] 0]]
+    puts [format "%s trimmed with %s: %.1f ps ahead at SS, %.1f ps at FF" $name {*}[dict get $trim best]]
+  }
+}
+puts "Taps trimmed again: [dict size $tap_trims]"
+step_done "Macro taps"
+
 # Give each tie load a tie cell of its own, and repair slew, capacitance and fanout
 # A single tie cell drove 170 loads at 745 ps of slew.
 repair_tie_fanout -separation 1.0 [join $tie_low /]
@@ -154,6 +256,40 @@ repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -ma
 step_done "Setup repair"
 repair_timing -hold -hold_margin 5 -max_utilization 80
 step_done "Hold repair"
+
+# Give the scan inputs a hold margin of 20 ps. The reroute that follows the ECO moves every
+# clock wire, and on the clean rebuild it took up to 14 ps of hold from short scan hops
+# (-8.8 ps at FF on 46 scan inputs after a repair to +5 ps). A hop has a full cycle of setup,
+# so each scan input under the margin at either corner gets a buffer beside it, up to three.
+set scan_margin 20.0
+set scan_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set short {}
+  foreach inst [$block getInsts] {
+    set scan_in [$inst findITerm SI]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/SI"]
+    set slack [get_property $pin slack_min]
+    if {$slack < $scan_margin} {
+      lappend short [list $inst $slack]
+    }
+  }
+  puts [format "Round %d: %d scan inputs under %.0f ps of hold slack" $round [llength $short] $scan_margin]
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach entry $short {
+    lassign $entry inst slack
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "[$inst getName]/SI"] \
+      -location [lmap coordinate [$inst getLocation] { ord::dbu_to_microns $coordinate }] \
+      -buffer_name scan_hold -net_name scan_hold_net
+    incr scan_buffers
+  }
+}
+puts "Scan hold buffers added: $scan_buffers"
+step_done "Scan input hold"
 detailed_placement
 
 # Mirror cells to shorten wires, which strips most nets below
@@ -239,4 +375,6 @@ foreach label {before after} {
 }
 puts $summary "rerouted_nets [dict size $touched]"
 puts $summary "clock_split_buffers $clock_split_count"
+puts $summary "taps_trimmed [dict size $tap_trims]"
+puts $summary "scan_hold_buffers $scan_buffers"
 close $summary
