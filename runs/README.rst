@@ -310,3 +310,36 @@ that decided something.
      - 
      - 
      - ``signoff_04.rst``
+   * - ``rebuild-02``
+     - frozen RTL, flow of ``e9d0cf3``
+     - clean rebuild through detailed routing
+     - -11.5
+     - -0.02
+     - -8.8
+     - 0
+     - 0
+     - 147,090 placed
+     - 59.6%
+     - ``rebuild_02.rst``
+   * - ``eco-05``
+     - routed ``rebuild-02``
+     - ECO with tap trims on routed wires and a 20 ps scan-input hold margin
+     - -0.2
+     - 0
+     - -8.4
+     - 0
+     - 0
+     - 167,232
+     - 66.4%
+     - ``rebuild_02.rst``
+   * - ``signoff-05``
+     - final database of ``eco-05``
+     - whole sign-off run with ``--record``: SIGNOFF FAIL
+     - -0.25
+     - 0
+     - -8.4
+     - 0
+     - 0
+     - 167,232
+     - 66.4%
+     - ``signoff_05.rst``

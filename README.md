@@ -11,8 +11,8 @@ adds the weighted window samples to the voxel's running sum. The block,
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture shows the routed block of the clean rebuild `rebuild-01`
-after its ECO (`eco-03`): the eight bank macros (dark) upright on the south
+The picture shows the routed block of the clean rebuild `rebuild-02`
+after its ECO (`eco-05`): the eight bank macros (dark) upright on the south
 edge in four mirrored pairs, flip-flops in blue and logic in green. The
 outline is fixed at RTL freeze: a die of 395.28 x 98.82 um around a core of
 378.0 x 94.5 um (4:1), 54.30% utilized at the floorplan by the frozen RTL.
@@ -20,38 +20,38 @@ outline is fixed at RTL freeze: a die of 395.28 x 98.82 um around a core of
 ## Targets and results
 
 The block is **not signed off**. The RTL is frozen at commit `bc1ce06`.
-`make signoff` ran once from a clean checkout with an empty build folder
-(`rebuild-01`, flow files of commit `d58b20b`, sign-off configuration of
-`61e7e7e`), and its whole sign-off run `signoff-04` with `--record` ended
-SIGNOFF FAIL. It wrote the first row of `runs/signoff.csv`. Setup, slew and
-clock slew pass in every mode and corner; hold misses by up to 8.8 ps on
-scan inputs, and the mutant score is one short. The other failed groups
-failed on stale pending rows and on one crossing entry, all removed since.
-Every figure below is from `signoff-04` unless another run is named, and every
-miss is listed in `signoff/pending`.
+`make signoff` ran from a clean checkout with an empty build folder on the
+flow files of commit `e9d0cf3` (`rebuild-02`, `runs/rebuild_02.rst`), and its
+whole sign-off run `signoff-05` with `--record` ended SIGNOFF FAIL (slack and clocks failed, mutants open). Hold misses
+by 8.4 ps at FF on 12 scan inputs behind one clock gate, setup by 0.25 ps at
+SS on one endpoint, the core_clk port skew by 1.0 ps, and the mutant score is
+one short; hold at SS and TT is met. Every figure below is from `signoff-05` unless another run is named, and
+every miss is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, 937.5 ps, 5% OCV, 28 ps uncertainty, every mode and corner | WNS >= 0 | met, +10.2 ps at SS | `signoff-04` |
-| Hold, both modes, SS, TT and FF | >= 0 | -8.8 ps at FF on 46 scan inputs (TNS -73 ps), -1.0 ps at SS and -2.6 ps at TT on one | `signoff-04` |
-| Input and output budgets: voxel, window, AXI4-Lite | 375, 420, 1,030 ps | constrained as specified (`sdc` passes), core_clk port skew 46.1 ps (limit 46.9 ps) | `signoff-04` |
-| Slew, capacitance, fanout | Liberty and SDC limits | met, worst slew 288.5 ps at SS | `signoff-04` |
-| Clock slew at TT | <= 60 ps | 33.1 ps | `signoff-04` |
-| Clock spread at SS, macro taps 10 to 40 ps ahead | 120 ps, 10 to 40 ps | spread 120.8 ps at SS (73.6 ps at FF); taps 19.0 to 50.1 ps at SS, banks 0, 1, 5 and 6 over 40 ps; 14.3 to 32.0 ps at FF (pending) | `make check-clocks` on `rebuild-01` |
-| SLVT share | <= 25% of cells | 4.2% | `make check-slvt` on `rebuild-01` |
-| Static IR drop per rail at SS | <= 3% | 2.12% (13.4 mV) on VSS, 1.84% on VDD, at 103.4 mW, fed at the M8 crossings | `signoff-04` |
-| Slice registers in their slices, routed | all | 1,840 of 1,840 | `make check-slices` on `rebuild-01` |
-| Routing, DRC, LVS | no marker | clean (DRC on 80 of 400 windows) | `signoff-04` |
-| Die area | <= 39,062 um2 | 39,061.6 um2 | `signoff-04` |
-| Utilization at floorplan | 54% | 54.30%; 59.6% placed with repair cells | `rebuild-01` |
-| Forward and backprojection throughput | >= 0.9 voxel/cycle | 0.946 and 0.954 | `signoff-04` |
-| Testbench on RTL and netlists | all runs pass | 16 of 16 bench items, gate level 24 of 24 | `signoff-04` |
-| Line and branch coverage | >= 90% | passed (99.61% and 98.88% in the bench's own report) | `signoff-04`, bench |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (pending), control passed | `signoff-04` |
+| Setup, 937.5 ps, 5% OCV, 28 ps uncertainty, every mode and corner | WNS >= 0 | -0.25 ps at SS on one endpoint; met at TT and FF | `signoff-05` |
+| Hold, both modes, SS, TT and FF | >= 0 | -8.4 ps at FF on 12 scan inputs (TNS -15.7 ps); met at SS (+14.5 ps) and TT (+4.6 ps) | `signoff-05` |
+| Input and output budgets: voxel, window, AXI4-Lite | 375, 420, 1,030 ps | constrained as specified (`sdc` passes), core_clk port skew 47.9 ps (limit 46.9 ps, pending) | `signoff-05` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | `signoff-05` |
+| Clock slew at TT | <= 60 ps | 33.0 ps | `signoff-05` |
+| Clock spread at SS, macro taps 10 to 40 ps ahead | 120 ps, 10 to 40 ps | spread 121.5 ps at SS (74.1 ps at FF); bank 0 50.6 ps ahead at SS, the other seven 17.0 to 32.2 ps; 11.8 to 32.2 ps at FF (pending) | `make check-clocks` on `rebuild-02` |
+| SLVT share | <= 25% of cells | passed (`make check-slvt`) | `rebuild-02` |
+| Static IR drop per rail at SS | <= 3% | 2.13% (13.4 mV) at 103.7 mW, fed at the M8 crossings | `signoff-05` |
+| Slice registers in their slices, routed | all | passed (`make check-slices`) | `rebuild-02` |
+| Routing, DRC, LVS | no marker | clean | `signoff-05` |
+| Die area | <= 39,062 um2 | 39,061.6 um2 | `signoff-05` |
+| Utilization at floorplan | 54% | 54.30%; 66.4% placed with repair and hold cells | `rebuild-02`, `signoff-05` |
+| Forward and backprojection throughput | >= 0.9 voxel/cycle | 0.946 and 0.954 | `signoff-05` |
+| Testbench on RTL and netlists | all runs pass | 16 of 16 bench items, gate level 24 of 24 | `signoff-05` |
+| Line and branch coverage | >= 90% | 99.61% and 98.88% | `signoff-05` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (pending), control passed | `signoff-05` |
 | Timing models against the block | within 10 ps | 0.0 ps on input checks, within 0.7 ps on clock to output, at SS and FF | `make check-views` on `rebuild-01` |
 
-The runs are in `runs/README.rst`; `runs/rebuild_01.rst` and
-`runs/signoff_04.rst` describe the rebuild and its sign-off run.
+The runs are in `runs/README.rst`; `runs/rebuild_02.rst` and
+`runs/signoff_05.rst` describe the rebuild and its sign-off run. The timing
+model comparison is still that of `rebuild-01`; `make check-views` was not
+run on `rebuild-02`.
 
 ## What is closed and what is open
 
@@ -69,16 +69,18 @@ groups. Crossings passed on the same database with the configuration of
 
 Open, listed in `signoff/pending`:
 
-- Hold at scan inputs after the ECO (`signoff-04`). The ECO repairs hold to
-  +5 ps on the routed wires, but its mirroring step strips nearly every net,
-  and the new routes take up to 14 ps from short scan hops. Without
-  mirroring (`eco-04`), detailed routing stopped on 7,588 untouched nets of
-  broken connectivity, so mirroring stays until that is understood. Next: a
-  second hold round on the ECO's routed database that strips only the nets
-  it touches, or a margin that covers the reroute.
-- Clock spread (120.8 ps against 120 ps) and four macro taps (41.3 to
-  50.1 ps ahead, window 10 to 40 ps) at SS on the routed rebuild
-  (`make check-clocks`); FF meets both.
+- Hold at FF on 12 scan inputs behind one clock gate (`signoff-05`). The
+  ECO's clock step buffered that gate's clock input, and the repairs after it
+  timed the new net without its routed wire; the reroute made the branch
+  about 28 ps later (`runs/rebuild_02.rst`). The 20 ps scan-input margin of
+  `eco-05` took the misses from 46 to 12 and met hold at SS and TT. Next: an
+  ECO without the clock-gate step, or with the changed nets estimated before
+  the repairs.
+- Setup at SS, -0.25 ps on one endpoint, and the core_clk port skew,
+  47.9 ps against 46.9 ps (`signoff-05`).
+- Clock spread (121.5 ps against 120 ps) and bank 0's tap (50.6 ps ahead,
+  window 10 to 40 ps) at SS on `rebuild-02` (`make check-clocks`); FF meets
+  both. Bank 0 sits beside the second clock-gate net that the ECO buffered.
 - Mutants: 25 of 30 over all modules against a bar of 26. Each survivor was
   examined for a difference at the ports, and none was found.
 - A whole sign-off run on the current configuration, and `--release`.
