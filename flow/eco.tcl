@@ -48,11 +48,11 @@ global_route -start_incremental
 # On route-03 such registers read 90 ps of clock slew at TT (limit 60 ps) and 94 ps at SS, which
 # the tree stage's placement estimates did not show. Each group of registers on such a net with a
 # clock pin over the limit gets a buffer of its own at its centre. Wire sets these slews, which
-# read about 3% higher at SS than at TT. Clock gates have a higher limit, since the delay chains
-# ahead of them set their slews, which read 62 to 67 ps at SS and inside the limit at TT, while a
-# gate that setup repair cloned away from its clock net read 118 ps at SS.
+# read about 3% higher at SS than at TT. Clock gates are left as routed: on rebuild-02 every
+# buffer of this step stood ahead of clock gates, the repairs that followed timed those nets
+# without wire, and the gated branches came up to 28 ps later after the reroute than the hold
+# repair had seen.
 set register_clock_slew_limit 60.0
-set gate_clock_slew_limit 75.0
 set group_distance 10.0
 set slow_clock_pins [dict create]
 foreach inst [$block getInsts] {
@@ -60,10 +60,10 @@ foreach inst [$block getInsts] {
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     continue
   }
-  set clock_slew_limit $register_clock_slew_limit
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    set clock_slew_limit $gate_clock_slew_limit
+    continue
   }
+  set clock_slew_limit $register_clock_slew_limit
   set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
   if {$slew > $clock_slew_limit} {
     dict lappend slow_clock_pins [[$clock_pin getNet] getName] $clock_pin
@@ -251,8 +251,9 @@ step_done "Design repair"
 
 # Repair setup by sizing and Vt swaps only, then hold
 # Buffering for setup on global-route parasitics made no progress in 35 minutes at this size,
-# while sizing leaves the nets in place.
-repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization 80
+# while sizing leaves the nets in place. A 5 ps margin covers the reroute: on rebuild-02 a path
+# repaired to -0.2 ps read -0.25 ps at sign-off.
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization 80
 step_done "Setup repair"
 repair_timing -hold -hold_margin 5 -max_utilization 80
 step_done "Hold repair"
