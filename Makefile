@@ -481,7 +481,8 @@ scan-shift:
 
 # Sign-off: the flow through the views, the sign-off command and the project's own checks
 # Every check runs and prints a PASS or FAIL line, and the target fails at the end if any failed.
-# A missing check target fails, and only the verdict SIGNOFF PASS passes.
+# A missing check target fails, and only the verdict SIGNOFF PASS passes. The checks take the
+# final database and the views as built above (-o), so that none of them starts a stage again.
 SIGNOFF_CHECKS := four-state check-slvt scan-shift check-floorplan check-slices check-feeds check-clocks
 .PHONY: signoff
 signoff: final views
@@ -494,7 +495,8 @@ signoff: final views
 	for check in $(SIGNOFF_CHECKS); do \
 	  log=$(LOGS)/signoff_$${check##*/}.log; \
 	  echo "Check $$check, log in $$log"; \
-	  if $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD_DIR)/final.odb SCAN_NETLIST=$(VIEWS)/$(DESIGN).v > $$log 2>&1; then \
+	  if $(MAKE) --no-print-directory -o $(BUILD_DIR)/final.odb -o $(VIEWS)/$(DESIGN).spef $$check \
+	    CHECK_DB=$(BUILD_DIR)/final.odb SCAN_NETLIST=$(VIEWS)/$(DESIGN).v > $$log 2>&1; then \
 	    result=PASS; else result=FAIL; fi; \
 	  echo "$$result $$check" | tee -a $$summary; \
 	done; \

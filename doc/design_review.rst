@@ -19,7 +19,7 @@ order, short pulses, the command toggles, the held write and the crossing
 timing. That reading gave three findings (C1 to C3).
 
 The last column names the testbench run (by its plusargs) or the flow run
-that covers each finding. A run that has not been made yet is marked planned.
+that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +46,8 @@ that covers each finding. A run that has not been made yet is marked planned.
        for a word read at the edge it is written.
      - ``+test=stalls +case=row_step_half`` and
        ``+test=stalls +case=row_step_quarter`` on RTL, and on the
-       synthesized and routed gate netlists in the sign-off run
-       ``signoff-01`` (gatesim, 24 runs passed)
+       synthesized and routed gate netlists of the current RTL in the
+       sign-off run ``signoff-05`` (gatesim passed)
    * - R2
      - Command toggles across a reset of one domain
      - After an odd number of commands the cfg toggle and the core's copy
@@ -111,7 +111,7 @@ that covers each finding. A run that has not been made yet is marked planned.
        ``+test=workload +case=workload`` (a backprojection view followed by
        a forward view), also as gate simulation from three random starts and
        from all ones, memories included, on the synthesized and routed
-       netlists in ``signoff-01``
+       netlists of the current RTL in ``signoff-05``
    * - R7
      - F = 5 breaks the window lanes and the macro row
      - With F = 5, the beat columns 4 to 7 fall in classes 4, 0, 1 and 2,
@@ -147,9 +147,10 @@ that covers each finding. A run that has not been made yet is marked planned.
      - The macro clock pins are tapped about 20 ps ahead of their slice
        registers, and hold buffers are counted in the channel area.
      - Hold at FF after clock tree synthesis, and sign-off timing of the
-       routed ECO ``eco-01`` in ``signoff-02``: hold met at every endpoint,
-       macro input pins included, in both modes at SS, TT and FF (worst
-       +2.1 ps at FF)
+       routed ECO in ``signoff-05``: hold met at every macro input pin in
+       both modes at SS, TT and FF. The only hold misses of that run are 12
+       scan inputs of one register group at FF, listed as open in the
+       README
    * - R10
      - IR drop judged at the wrong corner
      - At TT, 3% allows 21 mV. The targets are stated at SS, where 3% is
@@ -157,8 +158,8 @@ that covers each finding. A run that has not been made yet is marked planned.
      - low
      - The IR analysis runs at SS, with the M7 straps fed where the chip's
        M8 rails cross them and a feed point near every macro.
-     - Sign-off IR analysis at SS in ``signoff-01``: worst drop 2.10%
-       (13.2 mV), with the feed points at the M8 crossings
+     - Sign-off IR analysis at SS in ``signoff-05``: worst drop 2.13%
+       (13.4 mV), with the feed points at the M8 crossings
    * - R11
      - ``vout_tlast`` lost on an empty last column
      - A header with a voxel count of 0 that carries ``vin_tlast`` returns
@@ -243,10 +244,10 @@ that covers each finding. A run that has not been made yet is marked planned.
        timed clock, and only a first stage sees an asynchronous change. The
        synchronizer flops are plain scan flops on the chains, and no chain
        ends on a first stage.
-     - Sign-off crossings (scheme ``synchroniser`` on both pins, planned on
-       the routed netlist of the new RTL), the floorplan and scan check on
-       the globally placed database of the new RTL (no chain ends on a first
-       stage) and ``make four-state``
+     - Sign-off crossings on the routed netlist of the new RTL (scheme
+       ``synchroniser`` on both pins, passed in ``signoff-05``), the
+       floorplan and scan check on its final database (no chain ends on a
+       first stage) and ``make four-state``
    * - C1
      - A ready still high at the reset edge
      - ``core_rst_n`` falls between core edges k and k+1, and the domain
