@@ -137,6 +137,113 @@ dict for {net_name slow_pins} $slow_clock_pins {
 }
 puts "Clock buffers added: $clock_split_count"
 
+# Bring late port registers towards their clock's mean arrival
+# Sign-off holds every register on a port path within 5% of the period (46.9 ps) of its clock's
+# mean arrival at each corner. On rebuild-02 one of 368 core_clk port registers, bank 2's
+# older_word[58] at the end of a scan chain, came 47.9 ps after the mean at SS, and it reads
+# 48 ps late on the clock tree's own estimates. Each register more than 38 ps late at SS gets the
+# driver of its clock net one size up, or the stage above where that is at its largest, for up
+# to three rounds. Sizing keeps every net, so the routed parasitics still apply. The search
+# follows each port through logic to the first registers, so it finds more than sign-off counts.
+set port_clock_pins [dict create]
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![regexp {^(vin|vout|wload|wdrain|s_axil)_|^scan_(in|out)\[} $port]} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+          dict set port_clock_pins "[$inst getName]/CLK" [$inst findITerm CLK]
+        }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$bterm getIoType] eq "INPUT" ? [$other isOutputSignal] && [$iterm isInputSignal]
+            : [$other isInputSignal] && [$iterm isOutputSignal]} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+}
+set upsize {
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
+  ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+}
+set port_late_limit 38.0
+set port_resized 0
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals [dict create]
+  dict for {name iterm} $port_clock_pins {
+    set pin [get_pins $name]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    dict set arrivals $clock $name [get_property $pin arrival_max_rise]
+  }
+  set drivers [dict create]
+  dict for {clock clock_arrivals} $arrivals {
+    set values [dict values $clock_arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    puts [format "Round %d: %d port registers of %s, mean clock arrival %.1f ps at SS, %.1f ps to %.1f ps" \
+      $round [llength $values] $clock $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    dict for {name arrival} $clock_arrivals {
+      if {$arrival - $mean <= $port_late_limit} {
+        continue
+      }
+      set driver [[[dict get $port_clock_pins $name] getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+      puts [format "%s: %.1f ps after the mean" $name [expr {$arrival - $mean}]]
+    }
+  }
+  set resized 0
+  dict for {name driver} $drivers {
+    # Take the next stage up where the leaf driver is at its largest size
+    for {set level 0} {$level < 3 && $driver ne "NULL"} {incr level} {
+      set master [[$driver getMaster] getName]
+      if {[dict exists $upsize $master]} {
+        $driver swapMaster [[ord::get_db] findMaster [dict get $upsize $master]]
+        puts "[$driver getName]: $master to [dict get $upsize $master]"
+        incr resized
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+      }
+      set driver [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
+      if {$driver ne "NULL"} {
+        set driver [$driver getInst]
+      }
+    }
+  }
+  incr port_resized $resized
+  if {$resized == 0} {
+    break
+  }
+}
+puts "Port register clock drivers resized: $port_resized"
+step_done "Port registers"
+
 # Return the early arrival of a clock pin at one corner, read from the path tags
 proc early_arrival {pin_name corner} {
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
@@ -376,6 +483,7 @@ foreach label {before after} {
 }
 puts $summary "rerouted_nets [dict size $touched]"
 puts $summary "clock_split_buffers $clock_split_count"
+puts $summary "port_clock_drivers_resized $port_resized"
 puts $summary "taps_trimmed [dict size $tap_trims]"
 puts $summary "scan_hold_buffers $scan_buffers"
 close $summary
