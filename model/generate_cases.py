@@ -60,6 +60,9 @@ class Case:
     def wait_idle(self):
         self.script.append("wait_idle")
 
+    def window_miss(self):
+        self.script.append("window_miss")
+
     def set_view(self, registers):
         for name, (address, _) in VIEW_REGISTERS.items():
             self.write(address, registers[name])
@@ -610,6 +613,24 @@ def case_window_edges(F, output, rng):
         assert all(coverage.values()), coverage
         case.notes.append("  voxels straddling each edge, columns and voxels clamped: "
                           + ", ".join(f"{name} {value}" for name, value in coverage.items()))
+
+    # Miss the window with every voxel, as 31 of the 32 slices do
+    # The drain with clear of the first view leaves the window known clear, so the second view goes from its
+    # commit straight to the pass, and the testbench can time its drain from its last voxel beat.
+    case.comment("two forward views whose voxels all miss the window")
+    miss_columns = [(300, 251, 216, 24)]
+    table = registers["ROW_AMPLITUDE"]
+    for control in (CONTROL_DRAIN | CONTROL_DRAIN_CLEAR, CONTROL_DRAIN):
+        registers = view_registers(30, 1.7, 0.9, control | FORWARD, rng)
+        registers["ROW_AMPLITUDE"] = table
+        centre_window(registers, columns[:-2], u_shift=-0.4, v_shift=0.3)
+        case.update_view(registers)
+        case.commit()
+        if not control & CONTROL_DRAIN_CLEAR:
+            case.window_miss()
+        statistics = case.view(FORWARD, column_stream(FORWARD, miss_columns, random_voxel, rng))
+        assert statistics["voxels"] == 24 and statistics["voxels_in_window"] == 0
+        case.check_counts()
     case.save()
 
 

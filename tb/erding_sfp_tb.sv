@@ -10,6 +10,10 @@ module erding_sfp_tb;
   localparam int STALL_LIMIT = 60000;
   localparam real TIME_LIMIT_NS = 2.0e6;
   localparam real DRIVE_DELAY = 0.1;
+  // Core cycles from the last vin beat of a view whose voxels all miss the window to its first drain beat,
+  // when the view needs no clear and nothing stalls. This is the RTL's own latency, not a figure of the
+  // specification, so a change of the pipeline depth must update it.
+  localparam int MISS_DRAIN_CYCLES = 84;
 
   // Reset timing, in edges of the domain's own clock from edge 0, the first edge that samples the pin low
   localparam int RESET_EDGE = 3;
@@ -165,6 +169,10 @@ module erding_sfp_tb;
   int view_end[4][MAX_VIEWS];
   int view_cursor[4] = '{0, 0, 0, 0};
   longint view_last_cycle[MAX_VIEWS];
+  int view_drain_first[MAX_VIEWS];
+  longint view_vin_done[MAX_VIEWS];
+  bit view_miss[MAX_VIEWS];
+  bit next_view_miss = 1'b0;
   longint first_commit_cycle = -1;
   longint last_drain_edge = 0;
 
@@ -461,6 +469,18 @@ module erding_sfp_tb;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
+  // Time the drain from the last voxel beat
+  // A view whose voxels all miss the window writes no bank, so only its timing shows when its pass ends.
+  // In the plain style nothing stalls, and a pass that ends early or late moves the first drain beat.
+  function automatic void check_drain_start(input int view);
+    longint latency;
+    latency = cycle - view_vin_done[view];
+    $display("view %0d: first drain beat %0d cycles after the last vin beat", view_number[view], latency);
+    if (view_miss[view] && test_name == "plain" && latency != MISS_DRAIN_CYCLES)
+      report_error($sformatf("view %0d misses the window: first drain beat %0d cycles after the last vin beat, expected %0d",
+                             view_number[view], latency, MISS_DRAIN_CYCLES));
+  endfunction
+
   // Record the last transfer of each view per stream
   function automatic void note_transfer(input int stream, input int index);
     while (view_cursor[stream] < views_started && index >= view_end[stream][view_cursor[stream]])
@@ -468,6 +488,12 @@ module erding_sfp_tb;
     if (view_cursor[stream] < views_started && view_last_cycle[view_cursor[stream]] < cycle)
       view_last_cycle[view_cursor[stream]] = cycle;
     last_stream_cycle = cycle;
+    if (view_cursor[stream] < views_started) begin
+      if (stream == VIN && index == view_end[VIN][view_cursor[stream]] - 1)
+        view_vin_done[view_cursor[stream]] = cycle;
+      if (stream == WDRAIN && index == view_drain_first[view_cursor[stream]])
+        check_drain_start(view_cursor[stream]);
+    end
   endfunction
 
   // Valid gaps of the sources
@@ -1058,6 +1084,10 @@ module erding_sfp_tb;
     view_direction[views_started] = direction;
     view_voxels[views_started] = voxels;
     view_last_cycle[views_started] = 0;
+    view_vin_done[views_started] = 0;
+    view_drain_first[views_started] = wdrain_limit - wdrain_base;
+    view_miss[views_started] = next_view_miss;
+    next_view_miss = 1'b0;
     view_end[VIN][views_started] = first + vin_count;
     view_end[WLOAD][views_started] = wload_limit - wload_base + load_beats;
     view_end[VOUT][views_started] = vout_limit - vout_base + vout_count;
@@ -1676,6 +1706,9 @@ module erding_sfp_tb;
         end
         "wait_idle": begin
           wait_idle();
+        end
+        "window_miss": begin
+          next_view_miss = 1'b1;
         end
         "view": begin
           if (test_reset_before_beat && beat_trial < BEAT_TRIALS) begin
