@@ -14,34 +14,50 @@ Outline and pins
 
 The outline has an aspect ratio of 4:1, with its long edges running east to
 west, and is fixed at RTL freeze. The die is 395.28 um by 98.82 um around a
-core of 378.0 um by 94.5 um (350 rows). The macros stand upright along the
-south edge, flush with the core.
+core of 378.0 um by 94.5 um (350 rows), with the core 8.64 um inside the east
+and west edges and 2.16 um inside the north and south edges. The macros stand
+upright along the south edge of the core.
+
+Every signal pin is on the north or the west edge, on a routing track, with a
+pitch of 0.192 um along the edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 36 10 10 44
 
    * - Pins
      - Edge
+     - Layer
      - Position
-   * - ``vin_*``, ``vout_*``
+   * - ``wload_tdata`` and ``wdrain_tdata`` bits of lane i
+       (``[32i+31:32i]``)
      - north
-     - centre of the edge, above the column path and the voxel FIFOs
-   * - ``wload_*``, ``wdrain_*`` lane i (``tdata[32i+31:32i]``)
+     - M5
+     - centred over the channel of bank group i, where the lane's
+       accumulators are held, with load and drain bits interleaved
+   * - ``vin_tdata``, ``vout_tdata`` and the ``tvalid``, ``tready``,
+       ``tlast`` and ``tuser`` pins of all four streams
      - north
-     - above bank group i, where the lane's accumulators are held
+     - M5
+     - centred between bank groups 1 and 2, above the column path and the
+       voxel FIFOs
    * - ``s_axil_*``
      - west
-     -
-   * - ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``
+     - M4
+     - from the top of the group downwards in the order write address,
+       write data, write response, read address, read data
+   * - ``cfg_clk``, ``cfg_rst_n``, ``core_clk``, ``core_rst_n``
      - west
-     -
-   * - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - M4
+     - below the AXI4-Lite pins, with ``core_clk`` at half the die height
+   * - ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs
      - west
-     -
+     - M4
+     - below the clocks and resets
 
-No signal pin is placed on the south or east edge, and signals use M1 to
-M7. The pin coordinates and layers are those of the LEF view (``make lef``).
+No signal pin is placed on the south or east edge. The block uses M1 to M7
+and leaves M8 and M9 to the chip grid. The exact pin shapes are those of the
+LEF view.
 
 This placement holds for F = 4. With F = 5 the lanes no longer map to fixed
 bank groups, and the window pins move to the centre of the north edge.
@@ -53,7 +69,8 @@ Clocks
 with its rising edge on every other rising edge of ``core_clk``. The divider
 puts that edge 30 ps to 70 ps after the edge of ``core_clk`` at the pins, and
 the block's constraints give ``cfg_clk`` this window as its source latency at
-both corners. Commands and status cross as single-cycle timed paths without
+every corner and in both modes. Your test clocks must hold the same phase in
+scan shift. Commands and status cross as single-cycle timed paths without
 synchronizers, so you must keep both clocks in one synchronous group in the
 chip constraints and must not cut or relax the crossing paths.
 
@@ -79,27 +96,61 @@ path credit, and the 5% derate applies to the whole insertion delay of both
 trees. If your divider cannot hold the lag within this window at SS and FF,
 the crossing paths must be timed again with the window that it does hold.
 
-On the routed block of run ``route-01`` (the RTL before the reset change,
-extracted parasitics), the
-``core_clk`` registers are reached 348 to 498 ps after the pin at SS (mean 428
-ps) and 211 to 324 ps at FF (mean 266 ps). The ``cfg_clk`` registers are
-reached 388 to 406 ps after the pin at SS and 222 to 234 ps at FF. The timing
-models leave out the source latency window of ``cfg_clk``, which belongs to
-the divider outside the block.
+The table gives the insertion delays from the clock pins on the final
+database of run ``eco-05`` (the clean rebuild ``rebuild-02``), timed on its
+SPEF view by ``make check-clocks``. The ``cfg_clk`` tree is built to the core
+tree's insertion delay at the crossing registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock sinks
+     - SS (ps)
+     - FF (ps)
+   * - ``core_clk`` registers
+     - 407.2 to 528.7, mean 469.6
+     - 252.4 to 326.5, mean 291.1
+   * - ``core_clk`` macro clock pins
+     - 420.0 to 456.9
+     - 263.5 to 285.9
+   * - ``cfg_clk`` registers
+     - 464.0 to 477.1, mean 469.2
+     - 266.3 to 276.0, mean 270.7
+
+The timing models leave out the source latency window of ``cfg_clk``,
+because the divider belongs to the chip and your clock network supplies it.
 
 Resets
 ------
 
-Both resets are active low and asynchronous at the pins, and each is
-synchronized on its own clock inside the block. The edges at the ports, the
-shortest reset pulse and the power-up rule that your reset logic must meet
-are given in the Erding-SFP interface, section Reset timing. Every flip-flop
-takes its reset at a clock edge, so a domain's clock must run while its
-reset is asserted.
+Both resets are active low and asynchronous at the pins. Each pin is sampled
+by a two-stage synchronizer on its own clock, followed by the register that
+holds the domain reset, so the reset is both asserted and released at that
+clock's edges. Every flip-flop takes its reset at a clock edge, and the
+macros are not reset.
+
+A domain takes its reset at the third edge of its own clock after the first
+edge that samples its pin low. Transfers and commits completed before that
+edge stand. Release takes as many edges, so the third edge after the first
+one that samples the pin high is the first of normal operation.
+
+Your reset logic must meet these rules:
+
+- A domain's clock runs while its reset pin is low.
+- Each pin is held low for at least three cycles of its own clock.
+- At power-up both pins stay low until both clocks have run for at least
+  four ``cfg_clk`` cycles, because no flip-flop takes a reset while its clock
+  is stopped.
+- Both pins stay high while the tester shifts.
+
+The edge-by-edge behaviour at every port, and when the other domain sees a
+reset, are given in the Erding-SFP interface, section Reset timing.
 
 Each reset pin reaches only the first stage of its synchronizer. The
-constraints bound that path to one period of its own clock and drop its hold
-check, so the pin can be driven from any clock or none.
+constraints bound that path to one period of its own clock in the functional
+mode (and to the same time in scan shift) and drop its hold check, so the pin
+can be driven from any clock or none.
 
 You can reset one domain alone, and the other keeps running. The outcome at
 the ports, and what the stream sources and the AXI4-Lite master must do
@@ -109,25 +160,58 @@ alone.
 Port timing
 -----------
 
-The budgets of the ports, their drivers and loads are given in the
-Erding-SFP interface, section Port timing. Each budget is the chip's part of
-the cycle, and the outputs must reach their receiving registers within it,
-setup included. The ready inputs of the sending interfaces drive output load
-enables inside the block, so a sink that forms its ready combinationally must
-still meet the input budget.
+The budgets of the ports are given in the Erding-SFP interface, section Port
+timing. They rest on the following assumptions:
+
+- Each budget is the chip's part of the cycle. An input may arrive up to the
+  budget after the clock edge, and an output must reach its receiving
+  register within the budget, setup included.
+- The clock edge is the mean arrival of the port's clock at the block's
+  registers, at each corner. A chip tree that is balanced to the block's
+  registers therefore launches and captures on that edge.
+- The minimum delay is 0 ps, so an input may change at the clock edge.
+- Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+  5 fF.
+- The block's side is timed with 28 ps of setup and 8 ps of hold
+  uncertainty and 5% OCV.
+
+The ready inputs of the sending interfaces drive output load enables inside
+the block, so a sink that forms its ready combinationally must still meet the
+input budget.
 
 The window lanes are spread along the strip, one above each bank group, so
 the 256 data signals of the two window streams reach most of the north edge
 rather than one point on it. The chip's routing from the spine must plan for
 that spread.
 
+Scan
+----
+
+The block has nine scan chains, chain i from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 7 hold the ``core_clk`` flip-flops in eight
+bands from west to east, and chain 8 holds the ``cfg_clk`` flip-flops. Every
+flip-flop is on a chain, the reset synchronizers included, and no chain ends
+on a synchronizer's first stage. The SDFH scan flops have only an inverted
+output, so a chain inverts at every stage and your patterns must allow for
+it. On the frozen RTL, chains 0 to 6 hold 1,952 flip-flops each, chain 7
+holds 1,948 and chain 8 holds 1,059 (globally placed database of the rebuild
+that led to run ``route-03``).
+
+In scan shift ``scan_en`` is held at 1 and both clocks run at 10 ns with the
+same phase window as in the functional mode. ``scan_en`` is also the test
+enable of every clock gate, so every gated register shifts. Every port has a
+budget of 3 ns in shift. In the functional mode ``scan_en`` must be held at
+0, and the scan inputs and outputs are timed with the voxel streams' budget
+on their own clock. The scan outputs are driven only in the scan-inserted
+netlist, which is the netlist view.
+
 Power
 -----
 
-The block's supply pins are its M7 straps. M8 and M9 belong to the chip grid,
-and the chip feeds the block where its M8 rails cross the M7 straps. The
-block's own grid is described in the Erding-SFP specification, section Power
-grid.
+The block's supply pins are its M7 straps (``VDD`` and ``VSS``). M8 and M9
+belong to the chip grid, and the chip feeds the block where its M8 rails
+cross the M7 straps. The block's own grid is described in the Erding-SFP
+specification, section Power grid.
 
 The block is analysed with its supply applied where horizontal M8 rails of
 the chip grid cross the M7 straps of the same net. The rails are assumed at a
@@ -143,68 +227,137 @@ listed in the sign-off configuration and checked by ``make check-feeds``.
 
 The limit for static IR drop is 3% per rail at SS, which is 18.9 mV at
 0.63 V. The drops of the chip grid and of the block add, so the limit is
-shared between the two levels, and the block's measured drop per rail is the
-part of the limit that the chip grid must leave to it. Each macro is counted
-at 3 mW, which is 4.8 mA at 0.63 V, or 38 mA for the eight macros of F = 4.
+shared between the two levels. The block takes the drop that its sign-off
+run measures on its worst rail, and the chip grid gets the rest. Each macro
+is counted at 3 mW, which is 4.8 mA at 0.63 V, or 38 mA for the eight macros
+of F = 4.
 
-On the routed block of run ``route-01`` (the RTL before the reset change),
-sign-off run ``signoff-01``
-measured 102.3 mW over the workload at 937.5 ps and SS, and a static drop of
-2.10% (13.2 mV) on the worst rail with the supply at the feed points above.
-The chip grid must therefore keep its own drop at the block's straps within
-0.9% of the supply.
+The sign-off run ``signoff-05``, on the final database of ``eco-05``,
+measured the figures below.
 
-Scan
-----
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-The nine scan chains, their clocks and the shift timing are given in the
-Erding-SFP interface, sections Ports and Port timing. The scan outputs are
-driven only in the scan-inserted netlist. On the new RTL, where the
-synchronizer flops are on the chains, chains 0 to 6 hold 1,952 flip-flops
-each, chain 7 holds 1,948 and chain 8 holds 1,059 (globally placed database of
-the rebuild that led to run ``route-03``).
+   * - Item
+     - ``signoff-05``
+   * - Power over the workload at 937.5 ps and SS
+     - 103.7 mW
+   * - Static drop of the block, worst rail
+     - 2.13% (13.4 mV)
+   * - Share left to the chip grid at the block's straps
+     - 0.87% (5.5 mV)
+
+Bank macros
+-----------
+
+The bank macro ``fakeregfile_128x64`` has one timing view, at the typical
+corner (0.7 V, 25 C), and the block is timed with it at every corner. Its
+delays are derated by 10%, twice the standard-cell derate. Every figure that
+passes through a macro, in the timing models and in the sign-off record, is
+therefore an estimate. The kit has no layout for the macro, so its cell in
+the GDS view is empty and you must place the macro's layout at chip level.
+
+Basis of the figures
+--------------------
+
+The block's figures come from its sign-off record, and each figure quoted in
+these notes names the run it comes from. The latest whole sign-off run,
+``signoff-05``, ran on the final database of ``eco-05`` and ended SIGNOFF
+FAIL, so the block is not signed off. Its open items are listed in the
+sign-off configuration's pending list, and the run record Whole sign-off run
+of the second clean rebuild gives its misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Basis
+   * - Corners
+     - SS (0.63 V, 100 C), where the targets are stated, TT (0.7 V, 25 C)
+       and FF (0.77 V, 0 C). Setup and hold are timed at all three, and
+       power and static IR drop at SS.
+   * - Extraction
+     - parasitics extracted from the routed database with the kit's rules,
+       which are one set for every corner
+   * - Derates and margins
+     - 5% early and late on cell and net delays, 10% on the macro, 28 ps
+       setup and 8 ps hold uncertainty
+   * - Ports
+     - budgets counted from the mean register arrival of each clock, with the
+       driver and load of section Port timing
+   * - Modes
+     - functional and scan shift, each with its own constraints
+   * - Power
+     - switching activity of the testbench workload on the final netlist,
+       each macro at 3 mW
 
 Hand-off views
 --------------
 
-The repository builds every view from its own checkout. The SS and FF timing
-models are each written in a session of their own, so that the settings of one
-corner cannot reach the other. The setup and hold constraints of each input
-pin include the slack that the block loses at that port to the OCV derates,
-added as one constant per pin that is found with an ideal edge at the port
-and listed beside the model (``erding_sfp_ss_ocv.txt``), so the margin is exact
-only if you drive the pin with a sharp edge.
+``make views`` writes the views of the final database, and builds that
+database first if it is missing or out of date. The views go to the
+``views`` folder of the build folder (``build/erding_sfp`` unless you set
+``BUILD_DIR``), except the GDS, which is ``final.gds`` in the build folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 16 84
 
    * - View
      - Content
    * - GDS
-     - layout of the routed block
+     - routed layout streamed with the kit's layer map, merged with the
+       kit's standard-cell layouts. The macro cells are empty. The stream
+       fails if a via or a cell of the design is missing.
    * - LEF
-     - abstract with the outline, the signal pins, the M7 supply straps and
-       the routing obstructions on M1 to M7
+     - abstract with the die outline as its size, the signal pins on the
+       north edge (M5) and the west edge (M4), the supply pins on the M7
+       straps alone, and obstructions over the whole core on M1 to M7.
+       Nothing is drawn on M8 or M9.
    * - Netlist
-     - routed Verilog netlist with the scan chains stitched
-   * - Timing models
-     - Liberty models of the block at SS and at FF
+     - Verilog netlist of the final database with the scan chains
+       stitched, without fill, decap and tap cells
    * - SPEF
-     - parasitics of the routed block
+     - parasitics of the final database, extracted by the flow with the
+       kit's rules
+   * - Liberty
+     - timing models at SS and at FF, each written in a session that loads
+       its own corner alone, from the functional constraints and the SPEF
+       view
    * - SDC
-     - constraints of the functional and shift modes, with the source
-       latency window of ``cfg_clk``
-   * - Slice script
-     - placement of the bank pipeline and product lane registers beside
-       their macros, and its check on a placed or routed database
-   * - Sign-off record
-     - outcome of every sign-off check, with each missed target and its
-       figure, and whether the block has signed off
+     - constraints of the functional and the shift mode with ideal clocks,
+       the port delays on the clock edge, the port drivers and loads, and
+       the source latency window of ``cfg_clk``
 
-The macro timing views are typical only. Every figure that passes through a
-macro, in the timing models and in the sign-off record, is therefore an
-estimate.
+The SPEF view comes from the flow's own extraction. The sign-off run
+extracts the block again with the same rules and does not write its
+parasitics into the views.
+
+The timing models are written from the functional constraints without
+``set_driving_cell``, because the model writer would count the driver into
+every arc, and with the port delays on the clock edge. The writer leaves the
+OCV derates out of the input checks, so the setup and hold constraints of
+each input pin are raised afterwards by the slack that the block loses at
+that port to the derates. The loss is one constant per pin, found with an
+ideal edge at the port and listed beside the model
+(``erding_sfp_ss_ocv.txt`` and ``erding_sfp_ff_ocv.txt``), so the margin is
+exact only if you drive the pin with a sharp edge. There is no model for TT
+or for the shift mode.
+
+``make check-views`` holds the LEF to the final database (size, pin edges and
+layers, supply pins on M7, obstructions on M1 to M7 and none above) and
+each timing model within 10 ps of the block's own timing on the SPEF view at
+a few ports. ``make check-views-test`` gives it four bad views that must
+fail. The check passed on the views of ``rebuild-01``, with both models
+within 0.7 ps of the block, and has not been run on those of
+``rebuild-02``.
+
+``make views`` does not write the slice script or the sign-off record. The
+slice script and its check run from a checkout of the block, as the next
+section describes, and ``make signoff`` runs the sign-off command on the
+final database and the views.
 
 Slices in the chip
 ~~~~~~~~~~~~~~~~~~
@@ -269,12 +422,12 @@ the script gives them through the rest of your flow.
 
 The check prints, for each macro, its register count, the side its pins face
 and its misses, and ends in a PASS or FAIL line. A miss names the register and
-its fault: not fixed, not in the row of its macro pin, outside the band beside
-the pin edge that the check prints (2.0 um to 9.668 um), inside the column for
-its bit, out of bit order, a gap in its bus, or a register count that differs
-from the log. The check fails on any register outside its slice. It also fails
-when it cannot run, for example when the database or the log is missing, the
-prefix does not end in a delimiter, or no macro lies under the prefix. A block
-that the chip mirrors puts its registers at the other side of their columns,
-so the column is judged at the register's edge nearest the macro, within half
-a site.
+its fault, which is one of these: not fixed, not in the row of its macro pin,
+outside the band beside the pin edge that the check prints (2.0 um to
+9.668 um), inside the column for its bit, out of bit order, a gap in its bus,
+or a register count that differs from the log. The check fails on any
+register outside its slice. It also fails when it cannot run, for example
+when the database or the log is missing, the prefix does not end in a
+delimiter, or no macro lies under the prefix. A block that the chip mirrors
+puts its registers at the other side of their columns, so the column is
+judged at the register's edge nearest the macro, within half a site.

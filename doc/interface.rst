@@ -294,15 +294,17 @@ Port timing
 -----------
 
 Each budget below is the part of the cycle given to the logic outside the
-block. An input may arrive up to the budget after the clock edge at the pin,
-and an output must reach the pin no later than the budget before the next
-edge. The budgets apply to inputs and outputs alike in the functional mode,
-and the minimum delay is 0 ps. The time left inside is the period less the
-budget and the 28 ps setup uncertainty. For an input it holds the path from
-the pin to its register, and for an output the clock insertion delay, the
-flip-flop's clock-to-output and the route to the pin. For a ready input of a
-sending interface it holds the path from the pin through the load enable to
-the output register.
+block. It counts from the mean arrival of the port's clock at the block's
+registers, which is the edge that a chip clock tree balanced to those
+registers gives. An input may arrive up to the budget after that edge, and an
+output must reach the pin no later than the budget before the next one. The
+budgets apply to inputs and outputs alike in the functional mode, and the
+minimum delay is 0 ps. The time left inside is the period less the budget and
+the 28 ps setup uncertainty. For an input it holds the path from the pin to
+its register, and for an output the flip-flop's clock-to-output and the route
+to the pin. Either also absorbs how far that register's clock arrives from
+the mean. For a ready input of a sending interface it holds the path
+from the pin through the load enable to the output register.
 
 .. list-table::
    :header-rows: 1
@@ -328,11 +330,22 @@ the output register.
      - 1,875 ps
      - 1,030 ps
      - 817 ps
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``core_clk``
+     - 937.5 ps
+     - 375 ps
+     - 534.5 ps
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``cfg_clk``
+     - 1,875 ps
+     - 375 ps
+     - 1,472 ps
 
 Setup is checked at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF
 with 8 ps uncertainty. Every port is timed with a ``BUFx4_ASAP7_75t_R``
-driver and a 5 fF load. In scan shift both clocks run at 10 ns with
-``scan_en`` held at 1, and every port has a budget of 3 ns.
+driver and a 5 fF load. In the functional mode ``scan_en`` is held at 0 and
+is not timed. In scan shift both clocks run at 10 ns with ``scan_en`` held at
+1, and every port has a budget of 3 ns.
 
 Stream formats
 --------------
@@ -374,9 +387,9 @@ input's. In forward projection ``vout_`` stays idle.
 
 The following beats are dropped and set ``STATUS.STREAM_ERROR``:
 
-- a header with ``voxel_count`` = 0, or with ``vin_tlast`` = 1;
+- a header with ``voxel_count`` = 0, or with ``vin_tlast`` = 1
 - a voxel beat that no header announced (before the first header, after the
-  announced count, or after a dropped header).
+  announced count, or after a dropped header)
 
 A dropped header does not affect the column in progress. A valid header
 that arrives before its predecessor's count is exhausted starts a new column,
@@ -421,7 +434,7 @@ commit, and with it every write, until a reset.
 A view runs these phases in order:
 
 1. Clear, for a forward view without ``LOAD`` unless the window is known to be
-   clear. Every word of every bank is written with zero, 128 cycles.
+   clear. Every word of every bank is written with zero in 128 cycles.
 2. Load, when ``LOAD`` is set. The window takes exactly 512 beats from
    ``wload_``.
 3. Voxel pass. ``vin_`` beats are taken until the voxel beat that carries

@@ -60,7 +60,7 @@ Clocks and resets
      - configuration domain reset, asserted and released on ``cfg_clk`` edges
 
 ``cfg_clk`` is ``core_clk`` divided by two outside the block, with the phase
-at the pins that the Erding-SFP interface gives in section Clocks and resets.
+at the pins that the Erding-SFP integration notes give in section Clocks.
 Both clocks are timed together, and there is no asynchronous crossing.
 
 Each reset pin is sampled by a ``reset_synchronizer`` on its own clock, and
@@ -108,10 +108,11 @@ Number formats and arithmetic
 -----------------------------
 
 A format sM.N is two's complement with M integer bits and N fraction bits
-beside the sign; uM.N is unsigned. All shifts ``>>>`` are arithmetic (floor),
-``>>`` is logical on non-negative values, and every intermediate is exact
-(no overflow) unless a clamp is written. ``round(v, k)`` rounds to nearest
-with ties away from zero: ``sign(v) * ((|v| + 2^(k-1)) >> k)``.
+beside the sign, and uM.N is unsigned with M integer and N fraction bits. The
+shift ``>>>`` is arithmetic (floor), ``>>`` is logical on non-negative
+values, and every intermediate is exact (no overflow) unless a clamp is
+written. ``round(v, k)`` rounds to nearest with ties away from zero, as
+``sign(v) * ((|v| + 2^(k-1)) >> k)``.
 
 Voxels and samples are 16-bit two's complement. Weights and amplitudes are
 12-bit unsigned (u0.12). Combined weights are 12 bits and products 24 bits,
@@ -123,7 +124,7 @@ Coordinates
 
 The transaxial unit is the voxel pitch and the axial unit the voxel height.
 On the detector, u counts column pitches and v row pitches. The rotated frame
-has t across the detector and s towards the source: for a point (x, y),
+has t across the detector and s towards the source. For a point (x, y),
 ``t = x cos(beta) + y sin(beta)`` and ``s = y cos(beta) - x sin(beta)``. The
 source is at s = ``SOURCE_DISTANCE``, and a point projects to
 ``u = DETECTOR_DISTANCE * t / (SOURCE_DISTANCE - s)``.
@@ -347,11 +348,13 @@ Clock trees
 
 ``core_clk`` enters on the west edge and its trunk runs along the strip. The
 macros' clock pins are taken off the tool's macro tree and hung on the
-register tree, tapped about 20 ps ahead of their slice registers: every macro
-input needs 50 ps of hold plus 8 ps of uncertainty at FF, while the read path
-(218 ps plus 10% of macro delay into a register at the pins) has time to
-spare. ``cfg_clk`` has its own tree, given the core tree's insertion delay at
-the crossing registers.
+register tree, tapped about 20 ps ahead of their slice registers, because
+every macro input needs 50 ps of hold plus 8 ps of uncertainty at FF while the
+read path (218 ps plus 10% of macro delay into a register at the pins) has
+time to spare. ``cfg_clk`` has its own tree, given the core tree's insertion
+delay at the crossing registers. ``make check-clocks`` holds every tap 10 ps
+to 40 ps ahead of its slice registers and the spread of the ``core_clk``
+registers within 120 ps, at SS and at FF.
 
 The tree builder balances the branches behind the clock gates only by their
 mean arrival and in steps of a whole buffer, so after the tree is built each
@@ -376,10 +379,10 @@ Scan
 
 Every flop, the reset synchronizers included, is replaced by the matching SDFH
 scan flop after floorplanning. After global placement nine chains are stitched
-by location: chains 0 to 7 on ``core_clk`` flops in eight bands along the
-strip, chain 8 on the ``cfg_clk`` flops. No chain may end on a synchronizer's
-first stage. The SDFH cells have only an inverted output, so the chains invert
-at every stage.
+by location. Chains 0 to 7 take the ``core_clk`` flops in eight bands along
+the strip, and chain 8 takes the ``cfg_clk`` flops. No chain may end on a
+synchronizer's first stage. The SDFH cells have only an inverted output, so
+the chains invert at every stage.
 
 Routing and timing closure
 --------------------------
@@ -388,11 +391,21 @@ Signals route on M2 to M7 and clocks on M4 to M7. Global routing holds back
 half of M2, which carries the cells' pin access and the rails' vias, 30% of
 M3 and 15% of the layers above, and every row is filled with fill and decap
 cells before detailed routing. Timing left after routing is closed by an
-ECO on the routed database: each tie load gets its own tie cell, slew is
-repaired, setup is repaired by sizing and Vt swaps (SLVT within the 25%
-cap), hold by buffers with a 5 ps margin, and every net on a changed cell
-or on a macro pin is routed again. Setup buffering is left out of the ECO,
-because at 160,000 cells it made no progress on global-route parasitics.
+ECO on the extracted routed database, which runs these steps in order:
+
+- a buffer of its own for each group of registers whose clock pins see
+  more than 60 ps of slew, which happens on leaf nets routed around a macro,
+- the macro taps trimmed again on the routed wires, to bring each tap that
+  leads by more than 36 ps at SS nearer 25 ps,
+- a tie cell for each tie load, and slew repair,
+- setup repair by sizing and Vt swaps with a 5 ps margin (SLVT within the
+  25% cap), then hold repair by buffers with a 5 ps margin,
+- buffers on every scan input with less than 20 ps of hold slack,
+- mirroring of the cells to shorten wires, and detailed routing again of
+  every net on a changed cell or on a macro pin.
+
+Setup buffering is left out of the ECO, because at 160,000 cells it made no
+progress on global-route parasitics.
 
 Units
 -----
