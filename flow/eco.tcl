@@ -140,11 +140,12 @@ puts "Clock buffers added: $clock_split_count"
 # Bring late port registers towards their clock's mean arrival
 # Sign-off holds every register on a port path within 5% of the period (46.9 ps) of its clock's
 # mean arrival at each corner. On rebuild-02 one of 368 core_clk port registers, bank 2's
-# older_word[58] at the end of a scan chain, came 47.9 ps after the mean at SS, and it reads
-# 48 ps late on the clock tree's own estimates. Each register more than 38 ps late at SS gets the
-# driver of its clock net one size up, or the stage above where that is at its largest, for up
-# to three rounds. Sizing keeps every net, so the routed parasitics still apply. The search
-# follows each port through logic to the first registers, so it finds more than sign-off counts.
+# older_word[58] at the end of a scan chain, came 47.9 ps after the mean at SS. For each register
+# more than 38 ps late at SS, the clock cells above it are tried in turn, up to three, in every
+# size and Vt of their kind, and each keeps the one that brings the register nearest 25 ps after
+# the mean, until it is within 30 ps. On the routed wires a larger leaf buffer alone made that
+# register 5 ps later, because it loads the weak clock gate above it, so no size is taken
+# without measuring it. Sizing keeps every net, so the routed parasitics still apply.
 set port_clock_pins [dict create]
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
@@ -181,64 +182,69 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set upsize {
-  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-  BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
-  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
-  ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+set clock_cell_sizes {
+  {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 }
 set port_late_limit 38.0
+set port_target 25.0
 set port_resized 0
-for {set round 0} {$round < 3} {incr round} {
-  set arrivals [dict create]
-  dict for {name iterm} $port_clock_pins {
-    set pin [get_pins $name]
-    set clock [get_name [lindex [get_property $pin clocks] 0]]
-    dict set arrivals $clock $name [get_property $pin arrival_max_rise]
-  }
-  set drivers [dict create]
-  dict for {clock clock_arrivals} $arrivals {
-    set values [dict values $clock_arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-    puts [format "Round %d: %d port registers of %s, mean clock arrival %.1f ps at SS, %.1f ps to %.1f ps" \
-      $round [llength $values] $clock $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-    dict for {name arrival} $clock_arrivals {
-      if {$arrival - $mean <= $port_late_limit} {
-        continue
-      }
-      set driver [[[dict get $port_clock_pins $name] getNet] getFirstOutput]
-      if {$driver ne "NULL"} {
-        dict set drivers [[$driver getInst] getName] [$driver getInst]
-      }
-      puts [format "%s: %.1f ps after the mean" $name [expr {$arrival - $mean}]]
+set arrivals [dict create]
+dict for {name iterm} $port_clock_pins {
+  set pin [get_pins $name]
+  dict set arrivals [get_name [lindex [get_property $pin clocks] 0]] $name [get_property $pin arrival_max_rise]
+}
+dict for {clock clock_arrivals} $arrivals {
+  set values [dict values $clock_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  puts [format "%d port registers of %s, mean clock arrival %.1f ps at SS, %.1f ps to %.1f ps" \
+    [llength $values] $clock $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  dict for {name arrival} $clock_arrivals {
+    if {$arrival - $mean <= $port_late_limit} {
+      continue
     }
-  }
-  set resized 0
-  dict for {name driver} $drivers {
-    # Take the next stage up where the leaf driver is at its largest size
+    puts [format "%s: %.1f ps after the mean" $name [expr {$arrival - $mean}]]
+    set pin [get_pins $name]
+    set driver [[[dict get $port_clock_pins $name] getNet] getFirstOutput]
     for {set level 0} {$level < 3 && $driver ne "NULL"} {incr level} {
-      set master [[$driver getMaster] getName]
-      if {[dict exists $upsize $master]} {
-        $driver swapMaster [[ord::get_db] findMaster [dict get $upsize $master]]
-        puts "[$driver getName]: $master to [dict get $upsize $master]"
-        incr resized
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set best [list $master [get_property $pin arrival_max_rise]]
+      if {[regexp {^([A-Z]+x[0-9a-z]+)_ASAP7_75t_(L|R|SL)$} $master -> kind vt]} {
+        foreach sizes $clock_cell_sizes {
+          if {$kind ni $sizes} {
+            continue
+          }
+          foreach size $sizes {
+            foreach flavour {L R SL} {
+              set candidate ${size}_ASAP7_75t_$flavour
+              if {[[ord::get_db] findMaster $candidate] eq "NULL"} {
+                continue
+              }
+              $inst swapMaster [[ord::get_db] findMaster $candidate]
+              set time [get_property $pin arrival_max_rise]
+              if {abs($time - $mean - $port_target) < abs([lindex $best 1] - $mean - $port_target) - 0.5} {
+                set best [list $candidate $time]
+              }
+            }
+          }
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      if {[lindex $best 0] ne $master} {
+        puts [format "  %s: %s to %s, %.1f ps after the mean" [$inst getName] $master [lindex $best 0] \
+          [expr {[lindex $best 1] - $mean}]]
+        incr port_resized
+      }
+      if {[lindex $best 1] - $mean <= $port_target + 5.0} {
         break
       }
-      set input [$driver findITerm A]
+      set input [$inst findITerm A]
       if {$input eq "NULL"} {
-        set input [$driver findITerm CLK]
+        set input [$inst findITerm CLK]
       }
       set driver [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
-      if {$driver ne "NULL"} {
-        set driver [$driver getInst]
-      }
     }
-  }
-  incr port_resized $resized
-  if {$resized == 0} {
-    break
   }
 }
 puts "Port register clock drivers resized: $port_resized"
