@@ -23,7 +23,7 @@ SIGNOFF_FLAGS ?=
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 
 .PHONY: synth floorplan scan slices global-place place check-global-place check-floorplan early clean FORCE
-.PHONY: cts global-route route eco final views gds lef liberty netlist spef sdc
+.PHONY: cts global-route route eco vt-trim final views gds lef liberty netlist spef sdc
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -35,6 +35,7 @@ cts: $(BUILD_DIR)/6_cts.odb $(REPORTS)/6_cts_clocks_slow.txt $(REPORTS)/6_cts_cl
 global-route: $(BUILD_DIR)/7_1_global_route.odb
 route: $(BUILD_DIR)/7_route.odb
 eco: $(BUILD_DIR)/7_2_eco.odb
+vt-trim: $(BUILD_DIR)/7_3_vt_trim.odb
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 views: gds lef liberty netlist spef sdc
 gds: $(BUILD_DIR)/final.gds
@@ -161,9 +162,18 @@ $(BUILD_DIR)/7_2_eco.odb: $(STAMPS)/eco.sum
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/7_2_eco.log 2>&1 || { tail -20 $(LOGS)/7_2_eco.log; exit 1; }
 	@cat $(REPORTS)/7_2_eco_summary.txt
 
+# Setup trim by Vt swaps on the routed ECO
+$(STAMPS)/vt_trim.sum: $(BUILD_DIR)/7_2_eco.odb FORCE
+	$(call checksum,,$(BUILD_DIR)/7_2_eco.odb $(BUILD_DIR)/7_2_eco.spef $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/vt_trim.tcl)
+
+$(BUILD_DIR)/7_3_vt_trim.odb: $(STAMPS)/vt_trim.sum
+	@echo "Vt trim"
+	$(OPENROAD) flow/vt_trim.tcl > $(LOGS)/7_3_vt_trim.log 2>&1 || { tail -20 $(LOGS)/7_3_vt_trim.log; exit 1; }
+	@cat $(REPORTS)/7_3_vt_trim_summary.txt
+
 # Final database and DEF
-$(STAMPS)/final.sum: $(BUILD_DIR)/7_2_eco.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/7_2_eco.odb flow/setup.tcl flow/final.tcl)
+$(STAMPS)/final.sum: $(BUILD_DIR)/7_3_vt_trim.odb FORCE
+	$(call checksum,,$(BUILD_DIR)/7_3_vt_trim.odb flow/setup.tcl flow/final.tcl)
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.sum
 	@echo "Final database"

@@ -1,6 +1,6 @@
 # Final database
 source [file dirname [info script]]/setup.tcl
-set routed_db $build_dir/7_2_eco.odb
+set routed_db $build_dir/7_3_vt_trim.odb
 if {[info exists ::env(ROUTED_DB)]} {
   set routed_db $::env(ROUTED_DB)
 }

@@ -122,7 +122,7 @@ installed sign-off command, whose verdict SIGNOFF PASS is the only sign-off.
 | `make place` | synthesis, floorplan, scan swap, bank slices, global placement, chain stitching, repair and detailed placement into `build/erding_sfp/` |
 | `make check-floorplan` | holds the placed database to the floorplan and scan plan |
 | `make four-state`, `make check-slvt`, `make scan-shift` | four-state reset check in Icarus, SLVT share, scan shift through every chain |
-| `make cts global-route route eco final` | clock trees, global routing with fill, detailed routing, the timing ECO, and the final database with its GDS and picture |
+| `make cts global-route route eco vt-trim final` | clock trees, global routing with fill, detailed routing, the timing ECO, Vt swaps for setup on the routed ECO, and the final database with its GDS and picture |
 | `make views` | hand-off views: GDS, LEF, netlist, SPEF, Liberty at SS and FF (one corner a session), SDC for both modes |
 | `make check-slices`, `make check-feeds`, `make check-clocks` | slice registers in their slices, feed points at the M8 crossings, clock spread and macro taps on the final database |
 | `make chip-slices` | the slice script on a chip database that holds the block as one instance (see the integration notes, section Slices in the chip) |
