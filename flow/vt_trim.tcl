@@ -29,8 +29,7 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-# The global router must be open for cell swaps, or its callback crashes. It is never closed,
-# since nothing needs new routes.
+# The global router must be open for cell swaps, or its callback crashes.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp -verbose
 set swapped 0
@@ -58,7 +57,29 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $r
 if {[lindex $after 2] < min([lindex $before 2], 0.0)} {
   error "Vt swaps took FF hold from [lindex $before 2] ps to [lindex $after 2] ps"
 }
-write_db $build_dir/7_3_vt_trim.odb
+
+# Apply the swaps to a fresh copy of the ECO's database
+# A swap in this session drops the routed wires of the cell's nets (rebuild-03 lost two), so the
+# new masters go onto a copy that no tool is attached to, and every net keeps its wire.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build_dir/7_2_eco.odb
+set routed_block [[$routed getChip] getBlock]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq [dict get $masters_before [$inst getName]]} {
+    continue
+  }
+  set copy [$routed_block findInst [$inst getName]]
+  $copy swapMaster [$routed findMaster $master]
+  foreach iterm [$copy getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} {
+      error "[$net getName] lost its wire in the swap of [$inst getName]"
+    }
+  }
+}
+odb::write_db $routed $build_dir/7_3_vt_trim.odb
+
 set summary [open $report_dir/7_3_vt_trim_summary.txt w]
 foreach label {before after} {
   lassign [set $label] wns tns hold_wns slow_hold_wns
