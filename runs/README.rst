@@ -343,3 +343,47 @@ that decided something.
      - 167,232
      - 66.4%
      - ``signoff_05.rst``
+   * - ``rebuild-03``
+     - frozen RTL, flow of ``74d8dab``
+     - clean rebuild through detailed routing
+     - -11.5
+     - -0.02
+     - -8.8
+     - 0
+     - 0
+     - 147,090 placed
+     - 59.6%
+     - ``rebuild_03.rst``
+   * - ``eco-06``
+     - routed ``rebuild-03``
+     - ECO that sized port-register clock cells up unmeasured: stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``rebuild_03.rst``
+   * - ``eco-07``
+     - routed ``rebuild-03``
+     - ECO without clock-gate buffers, port registers sized by measurement
+     - -0.05
+     - -0.00
+     - +1.4
+     - 0
+     - 0
+     - 
+     - 
+     - ``rebuild_03.rst``
+   * - ``vt-trim-01``
+     - ``eco-07``
+     - Vt swaps for setup on the routed ECO, no routing
+     - +11.06
+     - 0
+     - +1.40
+     - 0
+     - 0
+     - 
+     - 
+     - ``rebuild_03.rst``
