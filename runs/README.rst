@@ -387,3 +387,14 @@ that decided something.
      - 
      - 
      - ``rebuild_03.rst``
+   * - ``signoff-06``
+     - final database of ``vt-trim-01``
+     - whole sign-off run with ``--record``: SIGNOFF FAIL on two open nets
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 
+     - 
+     - ``signoff_06.rst``
