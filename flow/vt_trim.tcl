@@ -50,6 +50,147 @@ foreach inst [$block getInsts] {
   }
 }
 set after [report_slack "After Vt swaps"]
+
+# Narrow the core_clk spread by Vt swaps of clock cells
+# On rebuild-04 the registers spread over 128.4 ps at SS (limit 120 ps): bank 2's word registers
+# came last, 568 ps, behind an ICGx1 whose 93 ps output slew slows the buffer after it, and 14
+# registers of the window's load gate came first, 440 ps, 15 ps ahead of any other group. Each
+# round takes the latest and the earliest register, tries the other Vt flavours of the clock
+# cells above it, up to its clock gate, and keeps the one swap that narrows the spread most while
+# hold stays at 0.5 ps or more at both corners, setup at the trim margin or above, and the macro
+# taps stay at least 12 ps ahead of their slice registers at FF and at most 38 ps ahead at SS, or
+# no further outside than before. The taps' late leads read up to 44 ps where check-clocks, on
+# early arrivals at SS alone, reads under 40.
+set spread_target 115.0
+set clock_pins [all_registers -clock core_clk -edge_triggered -clock_pins]
+
+# Return the spread of the core_clk registers' late arrival, with the earliest and latest pin
+proc register_spread {} {
+  global clock_pins
+  set first ""
+  set last ""
+  foreach pin $clock_pins {
+    set time [get_property $pin arrival_max_rise]
+    if {$first eq "" || $time < [lindex $first 0]} {
+      set first [list $time $pin]
+    }
+    if {$last eq "" || $time > [lindex $last 0]} {
+      set last [list $time $pin]
+    }
+  }
+  return [list [expr {[lindex $last 0] - [lindex $first 0]}] [lindex $first 1] [lindex $last 1]]
+}
+
+# Return the clock cells above a register's clock pin, up to and with its clock gate
+proc clock_cells_above {pin} {
+  set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+  set cells {}
+  while {[llength $cells] < 4} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      break
+    }
+    set inst [[$net getFirstOutput] getInst]
+    lappend cells $inst
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      break
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  return $cells
+}
+
+# Collect the clock pins of each bank's slice registers
+set slice_clock_pins [dict create]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $macro_master} {
+    continue
+  }
+  regsub {[^.]+\.[^.]+$} [$macro getName] {} prefix
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getPlacementStatus] eq "FIRM" && [$master isSequential] && ![$master isBlock]
+        && [string first $prefix [$inst getName]] == 0} {
+      dict lappend slice_clock_pins [$macro getName] [get_pins "[$inst getName]/CLK"]
+    }
+  }
+}
+
+# Return the smallest tap lead at FF (early arrivals) and the largest at SS (late arrivals)
+proc tap_lead_range {} {
+  global slice_clock_pins
+  set low ""
+  set high ""
+  dict for {macro pins} $slice_clock_pins {
+    foreach {edge property} {early arrival_min_rise late arrival_max_rise} {
+      set slice [expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin $property }]]
+        / double([llength $pins])}]
+      set lead [expr {$slice - [get_property [get_pins "$macro/rclk"] $property]}]
+      if {$edge eq "early" && ($low eq "" || $lead < $low)} {
+        set low $lead
+      }
+      if {$edge eq "late" && ($high eq "" || $lead > $high)} {
+        set high $lead
+      }
+    }
+  }
+  return [list $low $high]
+}
+
+set setup_floor [expr {min([lindex $after 0], 5.0)}]
+lassign [register_spread] spread first_pin last_pin
+set spread_before $spread
+puts [format "core_clk register spread %.1f ps at SS, from %s to %s" $spread \
+  [get_full_name $first_pin] [get_full_name $last_pin]]
+lassign [tap_lead_range] base_low base_high
+puts [format "Macro taps %.1f ps to %.1f ps ahead of their slice registers" $base_low $base_high]
+set clock_swaps 0
+for {set round 0} {$round < 12 && $spread > $spread_target} {incr round} {
+  set best ""
+  foreach pin [list $first_pin $last_pin] {
+    foreach inst [clock_cells_above $pin] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.+)_ASAP7_75t_(L|R|SL)$} $master -> kind vt]} {
+        continue
+      }
+      foreach flavour {L R SL} {
+        set candidate ${kind}_ASAP7_75t_$flavour
+        if {$flavour eq $vt || [[ord::get_db] findMaster $candidate] eq "NULL"} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $candidate]
+        set trial_spread [lindex [register_spread] 0]
+        set hold_ff [sta::worst_slack -min -corner fast]
+        set hold_ss [sta::worst_slack -min -corner slow]
+        set setup [sta::worst_slack -max -corner slow]
+        lassign [tap_lead_range] lead_low lead_high
+        puts [format "  %s %s: spread %.1f ps, FF hold %.2f ps, SS hold %.2f ps, setup %.2f ps, taps %.1f to %.1f ps" \
+          [$inst getName] $candidate $trial_spread $hold_ff $hold_ss $setup $lead_low $lead_high]
+        if {$trial_spread < $spread - 0.5 && $hold_ff >= 0.5 && $hold_ss >= 0.5 && $setup >= $setup_floor
+            && $lead_low >= min(12.0, $base_low) && $lead_high <= max(38.0, $base_high)
+            && ($best eq "" || $trial_spread < [lindex $best 2])} {
+          set best [list $inst $candidate $trial_spread]
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts "No clock cell swap narrows the spread further"
+    break
+  }
+  lassign $best inst candidate
+  puts [format "%s: %s to %s" [$inst getName] [[$inst getMaster] getName] $candidate]
+  $inst swapMaster [[ord::get_db] findMaster $candidate]
+  incr clock_swaps
+  lassign [register_spread] spread first_pin last_pin
+  puts [format "core_clk register spread %.1f ps at SS, from %s to %s" $spread \
+    [get_full_name $first_pin] [get_full_name $last_pin]]
+}
+set after [report_slack "After clock cell swaps"]
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $report_dir/7_3_vt_trim_endpoints.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $report_dir/7_3_vt_trim_hold_endpoints.txt
 
@@ -89,4 +230,7 @@ foreach label {before after} {
   puts $summary [format "%s_ss_hold_wns_ps %.2f" $label $slow_hold_wns]
 }
 puts $summary "vt_swaps $swapped"
+puts $summary [format "clock_spread_before_ps %.1f" $spread_before]
+puts $summary [format "clock_spread_after_ps %.1f" $spread]
+puts $summary "clock_cell_swaps $clock_swaps"
 close $summary
