@@ -2,16 +2,16 @@ name,figure,value
 erding_sfp,bench_backprojection_voxels_per_cycle,0.954
 erding_sfp,bench_cycles,69727
 erding_sfp,bench_forward_voxels_per_cycle,0.946
-erding_sfp,cell_area_um2,21327.6
+erding_sfp,cell_area_um2,21342.8
 erding_sfp,core_area_um2,35721
 erding_sfp,die_area_um2,39061.6
 erding_sfp,excepted_endpoints,8
 erding_sfp,exceptions,10
-erding_sfp,hold_slack_ns,-0.00845
+erding_sfp,hold_slack_ns,0.000928
 erding_sfp,max_delays_ns,2.8125
 erding_sfp,period_ns,0.9375
-erding_sfp,power_mw,103.669
-erding_sfp,setup_slack_ns,-0.000248
+erding_sfp,power_mw,103.653
+erding_sfp,setup_slack_ns,0.009695
 erding_sfp,synth_cells,140463
 erding_sfp,timed_endpoints,70184
-erding_sfp,wire_length_um,727779
+erding_sfp,wire_length_um,729033
