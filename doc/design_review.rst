@@ -47,7 +47,7 @@ that covers each finding.
      - ``+test=stalls +case=row_step_half`` and
        ``+test=stalls +case=row_step_quarter`` on RTL, and on the
        synthesized and routed gate netlists of the current RTL in the
-       sign-off run ``signoff-05`` (gatesim passed)
+       sign-off run ``signoff-09`` (gatesim passed)
    * - R2
      - Command toggles across a reset of one domain
      - After an odd number of commands the cfg toggle and the core's copy
@@ -111,7 +111,7 @@ that covers each finding.
        ``+test=workload +case=workload`` (a backprojection view followed by
        a forward view), also as gate simulation from three random starts and
        from all ones, memories included, on the synthesized and routed
-       netlists of the current RTL in ``signoff-05``
+       netlists of the current RTL in ``signoff-09``
    * - R7
      - F = 5 breaks the window lanes and the macro row
      - With F = 5, the beat columns 4 to 7 fall in classes 4, 0, 1 and 2,
@@ -147,10 +147,9 @@ that covers each finding.
      - The macro clock pins are tapped about 20 ps ahead of their slice
        registers, and hold buffers are counted in the channel area.
      - Hold at FF after clock tree synthesis, and sign-off timing of the
-       routed ECO in ``signoff-05``: hold met at every macro input pin in
-       both modes at SS, TT and FF. The only hold misses of that run are 12
-       scan inputs of one register group at FF, listed as open in the
-       README
+       final database in ``signoff-09``: hold met at every macro input pin,
+       and everywhere else, in both modes at SS, TT and FF (worst +0.93 ps
+       at FF)
    * - R10
      - IR drop judged at the wrong corner
      - At TT, 3% allows 21 mV. The targets are stated at SS, where 3% is
@@ -158,7 +157,7 @@ that covers each finding.
      - low
      - The IR analysis runs at SS, with the M7 straps fed where the chip's
        M8 rails cross them and a feed point near every macro.
-     - Sign-off IR analysis at SS in ``signoff-05``: worst drop 2.13%
+     - Sign-off IR analysis at SS in ``signoff-09``: worst drop 2.13%
        (13.4 mV), with the feed points at the M8 crossings
    * - R11
      - ``vout_tlast`` lost on an empty last column
@@ -245,7 +244,7 @@ that covers each finding.
        synchronizer flops are plain scan flops on the chains, and no chain
        ends on a first stage.
      - Sign-off crossings on the routed netlist of the new RTL (scheme
-       ``synchroniser`` on both pins, passed in ``signoff-05``), the
+       ``synchroniser`` on both pins, passed in ``signoff-09``), the
        floorplan and scan check on its final database (no chain ends on a
        first stage) and ``make four-state``
    * - C1

@@ -97,8 +97,8 @@ trees. If your divider cannot hold the lag within this window at SS and FF,
 the crossing paths must be timed again with the window that it does hold.
 
 The table gives the insertion delays from the clock pins on the final
-database of run ``eco-05`` (the clean rebuild ``rebuild-02``), timed on its
-SPEF view by ``make check-clocks``. The ``cfg_clk`` tree is built to the core
+database of the clean rebuild ``rebuild-04``, timed on its SPEF view by
+``make check-clocks`` in the sign-off run ``signoff-09``. The ``cfg_clk`` tree is built to the core
 tree's insertion delay at the crossing registers.
 
 .. list-table::
@@ -109,14 +109,14 @@ tree's insertion delay at the crossing registers.
      - SS (ps)
      - FF (ps)
    * - ``core_clk`` registers
-     - 407.2 to 528.7, mean 469.6
-     - 252.4 to 326.5, mean 291.1
+     - 407.4 to 520.1, mean 469.2
+     - 252.6 to 339.2, mean 291.7
    * - ``core_clk`` macro clock pins
-     - 420.0 to 456.9
-     - 263.5 to 285.9
+     - 422.1 to 457.7
+     - 265.0 to 287.7
    * - ``cfg_clk`` registers
-     - 464.0 to 477.1, mean 469.2
-     - 266.3 to 276.0, mean 270.7
+     - 464.1 to 477.6, mean 469.5
+     - 266.8 to 276.1, mean 270.9
 
 The timing models leave out the source latency window of ``cfg_clk``,
 because the divider belongs to the chip and your clock network supplies it.
@@ -232,7 +232,7 @@ run measures on its worst rail, and the chip grid gets the rest. Each macro
 is counted at 3 mW, which is 4.8 mA at 0.63 V, or 38 mA for the eight macros
 of F = 4.
 
-The sign-off run ``signoff-05``, on the final database of ``eco-05``,
+The sign-off run ``signoff-09``, on the final database of ``rebuild-04``,
 measured the figures below.
 
 .. list-table::
@@ -240,7 +240,7 @@ measured the figures below.
    :widths: 50 50
 
    * - Item
-     - ``signoff-05``
+     - ``signoff-09``
    * - Power over the workload at 937.5 ps and SS
      - 103.7 mW
    * - Static drop of the block, worst rail
@@ -263,10 +263,10 @@ Basis of the figures
 
 The block's figures come from its sign-off record, and each figure quoted in
 these notes names the run it comes from. The latest whole sign-off run,
-``signoff-05``, ran on the final database of ``eco-05`` and ended SIGNOFF
-FAIL, so the block is not signed off. Its open items are listed in the
-sign-off configuration's pending list, and the run record Whole sign-off run
-of the second clean rebuild gives its misses.
+``signoff-09``, ran on the final database of the clean rebuild ``rebuild-04``
+and ended SIGNOFF PASS, and the project's own checks on that database passed
+after it. The release run ``signoff-10`` on the same database is recorded in
+the README.
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +292,12 @@ of the second clean rebuild gives its misses.
    * - Power
      - switching activity of the testbench workload on the final netlist,
        each macro at 3 mW
+
+Hold inside the block is met by 0.93 ps at FF in ``signoff-09``, from the
+window input register ``wload_tdata_pin[23]`` to the load register
+``load_data[55]``. The block has no more margin
+than that for a chip that times it flat and reads its inner hold paths
+differently from the block's own run.
 
 Hand-off views
 --------------
@@ -333,7 +339,8 @@ database first if it is missing or out of date. The views go to the
 
 The SPEF view comes from the flow's own extraction. The sign-off run
 extracts the block again with the same rules and does not write its
-parasitics into the views.
+parasitics into the views. On ``rebuild-04`` the two files, compared with
+``diff`` after their date lines, were the same.
 
 The timing models are written from the functional constraints without
 ``set_driving_cell``, because the model writer would count the driver into
@@ -350,9 +357,10 @@ or for the shift mode.
 layers, supply pins on M7, obstructions on M1 to M7 and none above) and
 each timing model within 10 ps of the block's own timing on the SPEF view at
 a few ports. ``make check-views-test`` gives it four bad views that must
-fail. The check passed on the views of ``rebuild-01``, with both models
-within 0.7 ps of the block, and has not been run on those of
-``rebuild-02``.
+fail. On the views of ``rebuild-04`` the check passed, with the input
+setup and hold checks of both models equal to the block's and their clock to
+output 0.3 ps to 0.5 ps under it at SS and FF, and all four bad views failed
+it, as the run record Fourth clean rebuild and the clock spread shows.
 
 ``make views`` does not write the slice script or the sign-off record. The
 slice script and its check run from a checkout of the block, as the next

@@ -398,3 +398,80 @@ that decided something.
      - 
      - 
      - ``signoff_06.rst``
+   * - ``rebuild-04``
+     - frozen RTL, flow of ``45e6d98``
+     - clean rebuild through detailed routing
+     - -11.5
+     - -0.02
+     - -8.8
+     - 0
+     - 0
+     - 147,090
+     - 59.59%
+     - ``rebuild_04.rst``
+   * - ``eco-08``
+     - routed ``rebuild-04``
+     - the ECO of ``eco-07`` on the same inputs
+     - -0.54
+     - -0.00
+     - +0.93
+     - 0
+     - 0
+     - 
+     - 
+     - ``rebuild_04.rst``
+   * - ``vt-trim-02``
+     - ``eco-08``
+     - Vt swaps for setup, no routing
+     - +9.70
+     - 0
+     - +0.93
+     - 0
+     - 0
+     - 
+     - 
+     - ``rebuild_04.rst``
+   * - ``signoff-08``
+     - final database of ``vt-trim-02``
+     - whole sign-off run with ``--record``: SIGNOFF PASS; clock check failed on a spread of 128.4 ps
+     - +9.7
+     - 0
+     - +0.93
+     - 0
+     - 0
+     - 167,459
+     - 66.4%
+     - ``rebuild_04.rst``
+   * - ``vt-trim-03``
+     - ``eco-08``
+     - Vt swaps for setup, then two clock cell swaps for the spread (``2718821``)
+     - +9.70
+     - 0
+     - +0.93
+     - 0
+     - 0
+     - 
+     - 
+     - ``rebuild_04.rst``
+   * - ``signoff-09``
+     - final database of ``vt-trim-03``
+     - whole sign-off run with ``--record``: SIGNOFF PASS, every project check passed, spread 112.7 ps
+     - +9.7
+     - 0
+     - +0.93
+     - 0
+     - 0
+     - 167,459
+     - 66.4%
+     - ``signoff_09.rst``
+   * - ``signoff-10``
+     - final database of ``vt-trim-03``
+     - release run with ``--release`` at ``faf37a4``: SIGNOFF PASS, record met
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``signoff_09.rst``

@@ -11,101 +11,107 @@ adds the weighted window samples to the voxel's running sum. The block,
 
 ![Routed layout](runs/routed_layout.png)
 
-The picture shows the routed block of the clean rebuild `rebuild-02`
-after its ECO (`eco-05`): the eight bank macros (dark) upright on the south
-edge in four mirrored pairs, flip-flops in blue and logic in green. The
-outline is fixed at RTL freeze: a die of 395.28 x 98.82 um around a core of
-378.0 x 94.5 um (4:1), 54.30% utilized at the floorplan by the frozen RTL.
+The picture shows the final database of the clean rebuild `rebuild-04` after
+its ECO and Vt trim: the eight bank macros (dark) upright on the south edge in
+four mirrored pairs, flip-flops in blue and logic in green. The outline is
+fixed at RTL freeze: a die of 395.28 x 98.82 um around a core of 378.0 x
+94.5 um (4:1), 54.30% utilized at the floorplan by the frozen RTL.
+
+## Release 1.0
+
+Release 1.0 is commit `faf37a4` (tag `release-1.0`). The RTL is frozen at commit `bc1ce06`,
+and the flow files of the release are those of commit `2718821`. `make signoff`
+ran from a clean checkout with an empty build folder (`rebuild-04`,
+`runs/rebuild_04.rst`), and, after the Vt trim gained its clock spread step,
+again from the Vt trim on in the same build folder. Its whole sign-off run
+`signoff-09`, with `--record`, ended SIGNOFF PASS, and every check of the
+project that `make signoff` runs after it passed (`runs/signoff_09.rst`). The
+release run `signoff-10`, `signoff run signoff/erding_sfp.toml --release` on
+the same database at commit `faf37a4`, ended SIGNOFF PASS with 29 checks
+passed, the record among them, and frozen, antenna, rebuilt, levels and
+faults not applicable. The figures below come from `signoff-09`, whose row
+`runs/signoff.csv` holds at commit `faf37a4`, and the release run repeated
+them.
 
 ## Targets and results
 
-The block is **not signed off**. The RTL is frozen at commit `bc1ce06`.
-`make signoff` ran from a clean checkout with an empty build folder on the
-flow files of commit `e9d0cf3` (`rebuild-02`, `runs/rebuild_02.rst`), and its
-whole sign-off run `signoff-05` with `--record` ended SIGNOFF FAIL (slack and clocks failed, mutants open). Hold misses
-by 8.4 ps at FF on 12 scan inputs behind one clock gate, setup by 0.25 ps at
-SS on one endpoint, the core_clk port skew by 1.0 ps, and the mutant score is
-one short; hold at SS and TT is met. Every figure below is from `signoff-05` unless another run is named, and
-every miss is listed in `signoff/pending`.
-
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, 937.5 ps, 5% OCV, 28 ps uncertainty, every mode and corner | WNS >= 0 | -0.25 ps at SS on one endpoint; met at TT and FF | `signoff-05` |
-| Hold, both modes, SS, TT and FF | >= 0 | -8.4 ps at FF on 12 scan inputs (TNS -15.7 ps); met at SS (+14.5 ps) and TT (+4.6 ps) | `signoff-05` |
-| Input and output budgets: voxel, window, AXI4-Lite | 375, 420, 1,030 ps | constrained as specified (`sdc` passes), core_clk port skew 47.9 ps (limit 46.9 ps, pending) | `signoff-05` |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | `signoff-05` |
-| Clock slew at TT | <= 60 ps | 33.0 ps | `signoff-05` |
-| Clock spread at SS, macro taps 10 to 40 ps ahead | 120 ps, 10 to 40 ps | spread 121.5 ps at SS (74.1 ps at FF); bank 0 50.6 ps ahead at SS, the other seven 17.0 to 32.2 ps; 11.8 to 32.2 ps at FF (pending) | `make check-clocks` on `rebuild-02` |
-| SLVT share | <= 25% of cells | passed (`make check-slvt`) | `rebuild-02` |
-| Static IR drop per rail at SS | <= 3% | 2.13% (13.4 mV) at 103.7 mW, fed at the M8 crossings | `signoff-05` |
-| Slice registers in their slices, routed | all | passed (`make check-slices`) | `rebuild-02` |
-| Routing, DRC, LVS | no marker | clean | `signoff-05` |
-| Die area | <= 39,062 um2 | 39,061.6 um2 | `signoff-05` |
-| Utilization at floorplan | 54% | 54.30%; 66.4% placed with repair and hold cells | `rebuild-02`, `signoff-05` |
-| Forward and backprojection throughput | >= 0.9 voxel/cycle | 0.946 and 0.954 | `signoff-05` |
-| Testbench on RTL and netlists | all runs pass | 16 of 16 bench items, gate level 24 of 24 | `signoff-05` |
-| Line and branch coverage | >= 90% | 99.61% and 98.88% | `signoff-05` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (pending), control passed | `signoff-05` |
-| Timing models against the block | within 10 ps | 0.0 ps on input checks, within 0.7 ps on clock to output, at SS and FF | `make check-views` on `rebuild-01` |
+| Setup, 937.5 ps, 5% OCV, 28 ps uncertainty, both modes, SS, TT and FF | WNS >= 0 | +9.7 ps at SS, +171.7 ps at TT, +246.9 ps at FF | `signoff-09` |
+| Hold, both modes, SS, TT and FF | >= 0 | +0.93 ps at FF, +9.3 ps at TT, +15.4 ps at SS | `signoff-09` |
+| Input and output budgets: voxel, window, AXI4-Lite | 375, 420, 1,030 ps | constrained as specified (`sdc` and `constrained` pass); output setup +116.8 ps and output hold +11.3 ps at worst | `signoff-09` |
+| Port registers within 5% of the period of their clock's mean | 46.9 ps | core_clk 28.5 ps at SS, cfg_clk 7.5 ps | `signoff-09` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 289 ps against 320 ps | `signoff-09` |
+| Clock-pin slew at TT | <= 60 ps | 43.8 ps | `signoff-09` |
+| Clock spread at SS, macro taps 10 to 40 ps ahead of their slice registers | 120 ps, 10 to 40 ps | spread 112.7 ps at SS, 86.6 ps at FF; taps 16.5 to 31.4 ps at SS, 11.3 to 24.6 ps at FF | `make check-clocks` in `signoff-09` |
+| SLVT share | <= 25% of cells | 4.09% (6,843 cells, `make check-slvt`) | `signoff-09` |
+| Static IR drop per rail at SS | <= 3% | 2.13% (13.4 mV) on VSS, 1.84% on VDD, at 103.7 mW, fed at the M8 crossings | `signoff-09` |
+| Slice registers in their slices, routed | all | passed (`make check-slices`) | `signoff-09` |
+| Routing, DRC, LVS | no marker | clean | `signoff-09` |
+| Die area | <= 39,062 um2 | 39,061.6 um2 | `signoff-09` |
+| Utilization at floorplan | 54% | 54.30%; 66.4% placed with repair and hold cells | `rebuild-04`, `signoff-09` |
+| Forward and backprojection throughput | >= 0.9 voxel/cycle | 0.946 and 0.954 | `signoff-09` |
+| Testbench on RTL and netlists | all runs pass | 16 of 16 bench items, gate level 24 of 24 | `signoff-09` |
+| Line and branch coverage | >= 90% | 99.61% and 98.88% | `signoff-09` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 in control | `signoff-09` |
+| Timing models against the block | within 10 ps | input setup and hold equal, clock to output 0.3 to 0.5 ps under the block, at SS and FF | `make check-views` on `rebuild-04` |
 
-The runs are in `runs/README.rst`; `runs/rebuild_02.rst` and
-`runs/signoff_05.rst` describe the rebuild and its sign-off run. The timing
-model comparison is still that of `rebuild-01`; `make check-views` was not
-run on `rebuild-02`.
+The runs are in `runs/README.rst`. `runs/rebuild_04.rst` describes the
+rebuild, its first sign-off run `signoff-08` (SIGNOFF PASS, clock spread
+128.4 ps) and the clock spread step, and `runs/signoff_09.rst` the recorded
+run and the release run.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents, the bit-exact
-reference model and its generated cases, the full RTL with the reworked
-reset synchronizers, the self-checking testbench with the reset-edge cases,
-coverage, constraints for both modes, the flow from an empty folder to GDS,
-hand-off views and the sign-off run, CI, and these sign-off checks on the
-clean rebuild: lock, design, bench, coverage, size, structure, equivalence,
-RTL match, gate-level simulation, placement, macros, grid, routing, power, IR
-drop, DRC, LVS, corners, parasitics, SDC, constraints, exceptions and goals,
-and setup, slew and clock slew within the slack, electrical and clocks
-groups. Crossings passed on the same database with the configuration of
-`290d167`. The project's own checks on the final database passed: four-state reset, SLVT share, scan shift through all nine chains, floorplan and utilization, slices and feed points; the clock check failed at SS (below).
+Closed: the specification, interface, review and integration documents, the
+bit-exact reference model and its generated cases, the full RTL, the
+self-checking testbench, coverage and mutants, constraints for both modes, the
+flow from an empty folder to GDS and the hand-off views, CI, every check of
+the sign-off command, and the project's own checks on the final database:
+four-state reset, SLVT share, scan shift through all nine chains, floorplan and
+utilization, slices, feed points, and clock spread and taps. `signoff/pending`
+lists nothing.
 
-Open, listed in `signoff/pending`:
+Nothing is open against a limit. The weaknesses below are known and not
+mended:
 
-- Hold at FF on 12 scan inputs behind one clock gate (`signoff-05`). The
-  ECO's clock step buffered that gate's clock input, and the repairs after it
-  timed the new net without its routed wire; the reroute made the branch
-  about 28 ps later (`runs/rebuild_02.rst`). The 20 ps scan-input margin of
-  `eco-05` took the misses from 46 to 12 and met hold at SS and TT. Next: an
-  ECO without the clock-gate step, or with the changed nets estimated before
-  the repairs.
-- Setup at SS, -0.25 ps on one endpoint, and the core_clk port skew,
-  47.9 ps against 46.9 ps (`signoff-05`).
-- Clock spread (121.5 ps against 120 ps) and bank 0's tap (50.6 ps ahead,
-  window 10 to 40 ps) at SS on `rebuild-02` (`make check-clocks`); FF meets
-  both. Bank 0 sits beside the second clock-gate net that the ECO buffered.
-- Mutants: 25 of 30 over all modules against a bar of 26. Each survivor was
-  examined for a difference at the ports, and none was found.
-- A whole sign-off run on the current configuration, and `--release`.
-
-Known weaknesses, not yet mended:
-
-- The ECO routes nearly the whole block again (43 minutes), because of the
-  mirroring above.
-- The ECO buffers clock-gate inputs whose slew reads over 75 ps at SS (36 in
-  `eco-03`, on the tree builder's delay nets); sign-off does not judge them,
-  and their effect on the gated branches' balance is left to the ECO's own
-  repairs.
+- The recorded run `signoff-09` restarted `make signoff` at the Vt trim in
+  the build folder of the clean rebuild, once the trim's script had changed,
+  rather than from a second empty folder. Make's checksums kept only stages
+  whose inputs were unchanged.
+- Hold at FF is met by 0.93 ps. A chip that times the block flat may read
+  hold inside it a few picoseconds worse than the block alone.
+- The ECO routes nearly the whole block again (128,262 nets, 23 minutes),
+  because it mirrors cells to shorten wires.
+- The ECO's detailed routing at 14 threads does not repeat exactly: on the
+  same database and scripts, `eco-07` ended at -0.05 ps setup and +1.4 ps FF
+  hold, and `eco-08` at -0.54 ps and +0.93 ps, with the same edits.
+- Setup repair after routing sizes and swaps Vt only.
+- The clock spread step of the Vt trim bounds the macro taps with both
+  corners loaded, where the late leads read up to 44 ps while the clock
+  check, at SS alone, reads under 40 ps. The clock check judges the result.
+- The Vt trim stops if a net of a swapped cell has lost its wire. That stop
+  has not yet been seen to fail on a bad input.
 - The timing models carry the block's OCV on input checks as one constant
-  per pin, found with an ideal edge at the port.
-- The `rtl` check rests 63 of 51,793 compare points on 20,000 random cycles
-  rather than a proof.
+  per pin, found with an ideal edge at the port. There is no model for TT or
+  for the shift mode.
+- The bank macro has a typical view only, so every figure through a macro is
+  an estimate.
+- The `rtl` check proves 16,731 of 16,808 registers' next states equal to the
+  RTL and rests the other 77 on 64 random runs of 20,000 cycles.
 - Hold repair uses the HB delay cells that the platform's settings bar for
   routability; sign-off has no rule against them.
-- The floorplan and scan check would pass a `scan_out` net with two
-  drivers; the scan shift simulation catches it.
-- Setup repair after routing sizes and swaps Vt only.
-- The core_clk port skew (46.1 ps) sits within 1 ps of its limit.
-- The checks that `make signoff` runs after the sign-off command are makes of
-  their own, which rebuild a stale stage rather than inherit `-o`; in
-  `rebuild-01` one began the ECO again and was stopped.
+- The floorplan and scan check would pass a `scan_out` net with two drivers;
+  the scan shift simulation catches it.
+- Four of 30 mutants survive (26 caught, bar 85%). Each was argued
+  equivalent at the ports by reading the RTL, but none of the four is
+  proved equivalent.
+- The bench's drain-start check (`MISS_DRAIN_CYCLES` = 84 in the
+  `window_edges` case) holds the RTL to its own latency, which the
+  specification does not state.
+- `duplicates` lists 135 pairs of repeated line runs in the repository, most
+  of them in the RTL and the testbench; they have not been reviewed one by
+  one.
 
 ## Tools
 
@@ -122,7 +128,7 @@ installed sign-off command, whose verdict SIGNOFF PASS is the only sign-off.
 | `make place` | synthesis, floorplan, scan swap, bank slices, global placement, chain stitching, repair and detailed placement into `build/erding_sfp/` |
 | `make check-floorplan` | holds the placed database to the floorplan and scan plan |
 | `make four-state`, `make check-slvt`, `make scan-shift` | four-state reset check in Icarus, SLVT share, scan shift through every chain |
-| `make cts global-route route eco vt-trim final` | clock trees, global routing with fill, detailed routing, the timing ECO, Vt swaps for setup on the routed ECO, and the final database with its GDS and picture |
+| `make cts global-route route eco vt-trim final` | clock trees, global routing with fill, detailed routing, the timing ECO, Vt swaps for setup and for the clock spread on the routed ECO, and the final database with its GDS and picture |
 | `make views` | hand-off views: GDS, LEF, netlist, SPEF, Liberty at SS and FF (one corner a session), SDC for both modes |
 | `make check-slices`, `make check-feeds`, `make check-clocks` | slice registers in their slices, feed points at the M8 crossings, clock spread and macro taps on the final database |
 | `make chip-slices` | the slice script on a chip database that holds the block as one instance (see the integration notes, section Slices in the chip) |
@@ -134,13 +140,16 @@ installed sign-off command, whose verdict SIGNOFF PASS is the only sign-off.
 Make `build/` a link to a folder with room for the databases (a routed run
 needs about 2 GB). Every stage reruns when the content of its inputs
 changes. Detailed routing takes up to 24 GB of memory, and a whole sign-off
-run took 72 to 85 minutes with 4 jobs and up to 43 GB, so the two must not
-share the machine. The recorded rebuild ran `make signoff THREADS=14
-SIGNOFF_FLAGS=--record` (the flow's results repeat exactly only at the same
-thread count; `SIGNOFF_JOBS` sets the sign-off run's jobs, 4 by default), and
-its stages from an empty folder to the views took 3 hours 4 minutes. `make ci` took 27 minutes on 4 threads from an empty build
-folder at commit `fd75b68`, beside a detailed routing run, 22 of them in
-synthesis through global placement; it ended `ci: 10 passed, 0 failed`.
+run has taken up to 43 GB with 4 jobs, so the two must not share the
+machine. The recorded rebuild ran `make signoff THREADS=14
+SIGNOFF_FLAGS=--record` on 15 cores (the flow's results repeat only at the
+same thread count, and the ECO's detailed routing not exactly even then;
+`SIGNOFF_JOBS` sets the sign-off run's jobs, 4 by default). Its stages from
+an empty folder to the views took 90 minutes, the sign-off run 40 minutes and
+the checks after it 6 minutes. `.ci/run`, with an empty `HOME` in a fresh clone
+of commit `faf37a4`, ran `make ci THREADS=8` in 12 minutes beside a whole
+sign-off run, 9 of them in synthesis through global placement, and ended
+`ci: 10 passed, 0 failed`.
 
 ## Layout of the repository
 
