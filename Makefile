@@ -171,6 +171,24 @@ $(BUILD_DIR)/7_3_vt_trim.odb: $(STAMPS)/vt_trim.sum
 	$(OPENROAD) flow/vt_trim.tcl > $(LOGS)/7_3_vt_trim.log 2>&1 || { tail -20 $(LOGS)/7_3_vt_trim.log; exit 1; }
 	@cat $(REPORTS)/7_3_vt_trim_summary.txt
 
+# Bad input for the Vt trim: the ECO database without the wires of the cells that the last trim
+# swapped. The trim must stop on it, since it would write those nets open.
+VT_TRIM_BAD_DIR := $(BUILD_DIR)/vt_trim_bad
+.PHONY: check-vt-trim-test
+check-vt-trim-test:
+	@test -f $(BUILD_DIR)/7_2_eco.odb -a -f $(BUILD_DIR)/7_3_vt_trim.odb || { echo "FAIL check-vt-trim-test: run make vt-trim first"; exit 1; }
+	@mkdir -p $(VT_TRIM_BAD_DIR)/logs
+	@ECO_DB=$(BUILD_DIR)/7_2_eco.odb TRIM_DB=$(BUILD_DIR)/7_3_vt_trim.odb BAD_DB=$(VT_TRIM_BAD_DIR)/7_2_eco.odb \
+	  $(OPENROAD) tests/vt_trim/drop_wires.tcl > $(VT_TRIM_BAD_DIR)/logs/drop_wires.log 2>&1 \
+	  || { tail -5 $(VT_TRIM_BAD_DIR)/logs/drop_wires.log; echo "FAIL check-vt-trim-test: no bad input"; exit 1; }
+	@tail -1 $(VT_TRIM_BAD_DIR)/logs/drop_wires.log
+	@ln -sf $(abspath $(BUILD_DIR)/7_2_eco.spef) $(VT_TRIM_BAD_DIR)/7_2_eco.spef
+	@if BUILD_DIR=$(VT_TRIM_BAD_DIR) $(OPENROAD) flow/vt_trim.tcl > $(VT_TRIM_BAD_DIR)/logs/vt_trim.log 2>&1; then \
+	  echo "FAIL check-vt-trim-test: the Vt trim passed a database with open nets"; exit 1; fi
+	@if grep -q "lost its wire" $(VT_TRIM_BAD_DIR)/logs/vt_trim.log; then \
+	  grep -m1 "lost its wire" $(VT_TRIM_BAD_DIR)/logs/vt_trim.log; echo "PASS check-vt-trim-test: the Vt trim stopped on the open net"; \
+	else tail -3 $(VT_TRIM_BAD_DIR)/logs/vt_trim.log; echo "FAIL check-vt-trim-test: the Vt trim stopped for another reason"; exit 1; fi
+
 # Final database and DEF
 $(STAMPS)/final.sum: $(BUILD_DIR)/7_3_vt_trim.odb FORCE
 	$(call checksum,,$(BUILD_DIR)/7_3_vt_trim.odb flow/setup.tcl flow/final.tcl)

@@ -100,3 +100,15 @@ setup and hold slack to 0.1 ps and a clock to output 0.3 ps to 0.5 ps under
 the block's. ``make check-views-test`` then gave it four bad views (a pin on
 the south edge, a supply on M8, a LEF that can't be read, the FF model timed
 at SS), and each failed it.
+
+Vt trim check on a bad input
+----------------------------
+
+``make check-vt-trim-test BUILD_DIR=<clone>/build/erding_sfp THREADS=4``
+removed the routed wires of the four signal nets on the three cells that
+``vt-trim-03`` swapped from a copy of ``eco-08``'s database, and ran the Vt
+trim on it. The trim made the same swaps and stopped, as it should, with
+``datapath.bank_slice\[2\].accumulation.word_gate.enable lost its wire in the
+swap of datapath.bank_slice\[2\].accumulation.word_gate.gate``. The check
+looks at signal nets only: the clock nets of the swapped clock cells had no
+wire taken off.

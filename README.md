@@ -90,8 +90,11 @@ mended:
 - The clock spread step of the Vt trim bounds the macro taps with both
   corners loaded, where the late leads read up to 44 ps while the clock
   check, at SS alone, reads under 40 ps. The clock check judges the result.
-- The Vt trim stops if a net of a swapped cell has lost its wire. That stop
-  has not yet been seen to fail on a bad input.
+- The Vt trim stops if a signal net of a swapped cell has lost its wire
+  (`make check-vt-trim-test` gives it such a database, and it stopped on
+  `rebuild-04`). It does not look at clock nets, so the nets of the clock
+  cells that the spread step swaps are left to sign-off's routing and LVS
+  checks, which passed in `signoff-09`.
 - The timing models carry the block's OCV on input checks as one constant
   per pin, found with an ideal edge at the port. There is no model for TT or
   for the shift mode.
@@ -133,6 +136,7 @@ installed sign-off command, whose verdict SIGNOFF PASS is the only sign-off.
 | `make check-slices`, `make check-feeds`, `make check-clocks` | slice registers in their slices, feed points at the M8 crossings, clock spread and macro taps on the final database |
 | `make chip-slices` | the slice script on a chip database that holds the block as one instance (see the integration notes, section Slices in the chip) |
 | `make signoff` | rebuilds through the views, runs `signoff run signoff/erding_sfp.toml` in full and every check above, and fails if any fails |
+| `make check-vt-trim-test` | gives the Vt trim the ECO database without the wires of the cells that the last trim swapped, and passes only if the trim stops on the open net |
 | `make check-views` | holds the LEF to the die, pin edges and layers of the final database, and the SS and FF timing models within 10 ps of the block's own timing on its SPEF at a few ports; `make check-views-test` gives it bad views that must fail |
 | `signoff run signoff/erding_sfp.toml --only bench` | the testbench on the RTL |
 | `python3 model/generate_cases.py` | rewrites `tests/cases/` from the reference model |
