@@ -48,7 +48,7 @@ sdc: $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc
 # Rewrite a stage's checksum file only when the content of its inputs changes,
 # so that make redoes a stage for new content and never for a new date alone
 define checksum
-	@mkdir -p $(STAMPS) $(LOGS)
+	@mkdir -p $(STAMPS) $(LOGS) $(dir $@)
 	@{ echo "$(1)"; sha256sum $(2); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
@@ -355,7 +355,7 @@ model-check:
 cases-check:
 	rm -rf $(BUILD_DIR)/cases
 	python3 model/generate_cases.py --output $(BUILD_DIR)/cases
-	diff -r -x README.rst tests/cases $(BUILD_DIR)/cases
+	diff -r -x README.rst -x saturation_status tests/cases $(BUILD_DIR)/cases
 
 # Lock, design, bench, coverage and mutants by sign-off
 check-function:
@@ -366,7 +366,7 @@ check-function:
 # The checks of the placed database take it as it is (-o), because sub-makes that checked the
 # stage sums at the same time would race on the same checksum files.
 CI_DIR = $(LOGS)/ci
-CI_STEPS := model cases function four-state global-place gate floorplan slvt scan-shift early
+CI_STEPS := model cases function four-state global-place gate floorplan slvt scan-shift early eco-cases eco-function eco-four-state
 CI_PLACED = -o $(BUILD_DIR)/5_1_global_place.odb
 CHECK_PLACED = CHECK_DB=$(BUILD_DIR)/5_1_global_place.odb
 
@@ -432,6 +432,15 @@ ci-scan-shift:
 
 ci-early:
 	$(call ci_step,early,$(CI_PLACED) early)
+
+ci-eco-cases:
+	$(call ci_step,eco-cases,eco-cases-check)
+
+ci-eco-function:
+	$(call ci_step,eco-function,eco-check-function)
+
+ci-eco-four-state:
+	$(call ci_step,eco-four-state,eco-four-state)
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -510,23 +519,136 @@ scan-shift:
 # Sign-off: the flow through the views, the sign-off command and the project's own checks
 # Every check runs and prints a PASS or FAIL line, and the target fails at the end if any failed.
 # A missing check target fails, and only the verdict SIGNOFF PASS passes. The checks take the
-# final database and the views as built above (-o), so that none of them starts a stage again.
+# final database and the views as built (-o), so that none of them starts a stage again.
+# Release 1.0 is signed off first and the saturation status ECO of release 1.1 after it, one run
+# at a time, since a whole sign-off run peaks near 43 GB.
 SIGNOFF_CHECKS := four-state check-slvt scan-shift check-floorplan check-slices check-feeds check-clocks
-.PHONY: signoff
-signoff: final views
-	@summary=$(LOGS)/signoff_summary.txt; rm -f $$summary; \
-	echo "Sign-off command on $(BUILD_DIR), log in $(LOGS)/signoff_run.log"; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_run.log 2>&1; \
-	status=$$?; verdict=$$(grep "^SIGNOFF " $(LOGS)/signoff_run.log | tail -1); \
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+# Run the sign-off command on a configuration and the own checks on a build folder
+# Arguments: configuration, build folder, sign-off folder, flags, variables for the checks
+define signoff_level
+	@summary=$(2)/logs/signoff_summary.txt; mkdir -p $(2)/logs; rm -f $$summary; \
+	echo "Sign-off command with $(1) on $(2), log in $(2)/logs/signoff_run.log"; \
+	signoff run $(1) -D build=$(2) $(if $(findstring $(ECO_DIR),$(2)),-D start=$(BUILD_DIR)) --out $(3) \
+	  -j $(SIGNOFF_JOBS) $(4) > $(2)/logs/signoff_run.log 2>&1; \
+	status=$$?; verdict=$$(grep "^SIGNOFF " $(2)/logs/signoff_run.log | tail -1); \
 	if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]; then result=PASS; else result=FAIL; fi; \
 	echo "$$result signoff: $${verdict:-no verdict, exit $$status}" | tee -a $$summary; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  log=$(LOGS)/signoff_$${check##*/}.log; \
+	  log=$(2)/logs/signoff_$${check##*/}.log; \
 	  echo "Check $$check, log in $$log"; \
-	  if $(MAKE) --no-print-directory -o $(BUILD_DIR)/final.odb -o $(VIEWS)/$(DESIGN).spef $$check \
-	    CHECK_DB=$(BUILD_DIR)/final.odb SCAN_NETLIST=$(VIEWS)/$(DESIGN).v > $$log 2>&1; then \
+	  if $(MAKE) --no-print-directory BUILD_DIR=$(2) $(5) -o $(2)/final.odb -o $(2)/views/$(DESIGN).spef $$check \
+	    CHECK_DB=$(2)/final.odb SCAN_NETLIST=$(2)/views/$(DESIGN).v > $$log 2>&1; then \
 	    result=PASS; else result=FAIL; fi; \
 	  echo "$$result $$check" | tee -a $$summary; \
 	done; \
 	echo "Sign-off summary in $$summary"; \
 	! grep -q "^FAIL" $$summary
+endef
+
+.PHONY: signoff signoff-release signoff-saturation
+signoff-release: final views
+	$(call signoff_level,signoff/$(DESIGN).toml,$(BUILD_DIR),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),)
+
+signoff-saturation: eco-source eco-synth eco-final eco-views
+	$(call signoff_level,signoff/$(DESIGN)_saturation.toml,$(ECO_DIR),build/signoff/$(notdir $(ECO_DIR)),$(ECO_SIGNOFF_FLAGS),RTL_FILES="$(ECO_RTL_FILES)" SLICES_LOG=$(LOGS)/4_slices.log)
+
+signoff:
+	@+status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-saturation || status=1; \
+	echo "Release 1.0:"; cat $(LOGS)/signoff_summary.txt 2>/dev/null || echo "FAIL no summary"; \
+	echo "Release 1.1, saturation status ECO:"; cat $(ECO_DIR)/logs/signoff_summary.txt 2>/dev/null || echo "FAIL no summary"; \
+	exit $$status
+
+# Saturation status ECO (release 1.1)
+# The release 1.0 RTL, bench and flow stay as they are. The ECO's RTL, model and bench are the
+# patches in eco/saturation_status applied to a copy, and its layout is a script on the release
+# 1.0 final database, so that make builds release 1.0 first and the ECO from it.
+ECO := eco/saturation_status
+ECO_DIR ?= build/$(DESIGN)_saturation
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_PATCHES := $(ECO)/rtl.patch $(wildcard $(ECO)/model.patch $(ECO)/bench.patch $(ECO)/design.patch)
+ECO_COPIED := rtl tb model tests/models design.json
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECO_LIBERTY = $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: eco-source eco-synth eco-nets eco-layout eco-final eco-views
+eco-source: $(ECO_SOURCE)/design.json
+eco-synth: $(ECO_DIR)/synth.v
+eco-nets: $(ECO_DIR)/found_nets.tcl
+eco-layout: $(ECO_DIR)/eco_routed.odb
+eco-final: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
+
+# Patched copy of the RTL, model and bench
+$(ECO_DIR)/stamps/source.sum: FORCE
+	$(call checksum,,$(ECO_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f))
+
+$(ECO_SOURCE)/design.json: $(ECO_DIR)/stamps/source.sum
+	@echo "Patched copy in $(ECO_SOURCE)"
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || { rm -f $@; exit 1; }; \
+	done
+
+# Synthesis of the patched RTL by the release's script, for equivalence
+# The ECO's own sub-makes set BUILD_DIR to its folder, where the release's rules serve, so the
+# ECO's rules below stand only in a make of the release's folder.
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+$(ECO_DIR)/synth.v: $(ECO_SOURCE)/design.json
+	+@$(ECO_MAKE) $(ECO_DIR)/synth.v
+
+# Nets of the release netlist that the ECO joins, found by their function
+$(ECO_DIR)/found_nets.tcl: $(VIEWS)/$(DESIGN).v $(ECO)/find_nets.py
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "Finding the ECO's nets in $(VIEWS)/$(DESIGN).v, log in $(ECO_DIR)/logs/find_nets.log"
+	python3 $(ECO)/find_nets.py --netlist $(VIEWS)/$(DESIGN).v --liberty $(ECO_LIBERTY) \
+	  --output $@.new > $(ECO_DIR)/logs/find_nets.log 2>&1 || { tail -5 $(ECO_DIR)/logs/find_nets.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# Edit, place, route and report on the release 1.0 final database
+$(ECO_DIR)/stamps/eco.sum: $(BUILD_DIR)/final.odb $(VIEWS)/$(DESIGN).spef $(ECO_DIR)/found_nets.tcl FORCE
+	$(call checksum,,$(BUILD_DIR)/final.odb $(VIEWS)/$(DESIGN).spef $(ECO_DIR)/found_nets.tcl $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl $(ECO)/eco.tcl)
+
+$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/stamps/eco.sum
+	@echo "Saturation status ECO on $(BUILD_DIR)/final.odb, log in $(ECO_DIR)/logs/eco.log"
+	BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/final.odb ECO_START_SPEF=$(VIEWS)/$(DESIGN).spef \
+	  $(OPENROAD) $(ECO)/eco.tcl > $(ECO_DIR)/logs/eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco.log; exit 1; }
+	@cat $(ECO_DIR)/reports/eco_summary.txt
+
+# Final database, GDS, picture and views of the ECO, by the release's rules
+$(ECO_DIR)/stamps/final.sum: $(ECO_DIR)/eco_routed.odb FORCE
+	$(call checksum,,$(ECO_DIR)/eco_routed.odb flow/setup.tcl flow/final.tcl)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/final.sum
+	@echo "Final database of the ECO"
+	BUILD_DIR=$(ECO_DIR) ROUTED_DB=$(ECO_DIR)/eco_routed.odb $(OPENROAD) flow/final.tcl > $(ECO_DIR)/logs/8_final.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/8_final.log; exit 1; }
+
+$(ECO_DIR)/final.gds $(ECO_DIR)/final.png: $(ECO_DIR)/final.odb
+	+@$(ECO_MAKE) -o $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
+
+eco-views: $(ECO_DIR)/final.odb
+	+@$(ECO_MAKE) -o $(ECO_DIR)/final.odb views
+endif
+
+# Model self-check, cases, function and four-state check of the patched copy
+.PHONY: eco-cases-check eco-check-function eco-four-state
+eco-cases-check: $(ECO_SOURCE)/design.json
+	python3 $(ECO_SOURCE)/model/erding_model.py --check
+	rm -rf $(ECO_DIR)/cases
+	python3 $(ECO_SOURCE)/model/generate_cases.py --output $(ECO_DIR)/cases saturation_status
+	diff -r tests/cases/saturation_status $(ECO_DIR)/cases/saturation_status
+
+eco-check-function: $(ECO_SOURCE)/design.json
+	signoff run signoff/$(DESIGN)_saturation.toml -D build=$(ECO_DIR) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/$(notdir $(ECO_DIR)).function -j $(THREADS)
+
+eco-four-state: $(ECO_SOURCE)/design.json
+	+@$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" four-state
+

@@ -291,3 +291,77 @@ that covers each finding.
      - Four-state run (``make four-state``), with the first ``cfg_clk``
        edge 8 core edges after both pins fall and both pins released four
        ``cfg_clk`` cycles later
+
+Change review: saturation status
+--------------------------------
+
+After release 1.0, ``STATUS.SATURATED`` was planned as a functional ECO on the
+released database (Erding-SFP specification, section Saturation status). The
+plan was read against the requirements and the block as built, with the
+ordinary cases and the limits worked through it: a clip in the last voxels of
+a forward view with or without a drain and with drain back-pressure, a clip in
+the last backprojection voxel with ``vout_tready`` low, a reset of either
+domain alone in mid-view or just after a clip, two banks clipping in the same
+or in consecutive cycles, and scan shift followed by functional operation. The
+reading gave four findings (E1 to E4), and each changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 13 26 7 26 23
+
+   * - Item
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A held commit hides the finished view's bit
+     - View n clips and view n + 1's commit is held. ``VIEW_BUSY`` falls at
+       the edge where ``VIEW_COUNT`` counts view n and rises one core cycle
+       later, where a commit that cleared the bit would clear it too, so a
+       ``STATUS`` read almost never shows view n's bit.
+     - high
+     - A running flag is cleared by the commit, ``SATURATED`` is loaded from
+       it at the edge where ``VIEW_COUNT`` counts the view, only a core reset
+       clears it, and software reads ``VIEW_COUNT``, ``STATUS`` and
+       ``VIEW_COUNT``.
+     - ``+test=cfg_reset_commit +case=back_to_back +status=held_commit``:
+       view n's bit read by count while view n + 1 runs, and a clean view
+       n + 1 that reads 0
+   * - E2
+     - The flag cannot be both off the loop's critical net and small
+     - The overflow is the last net of the 33-bit prefix adder and drives the
+       saturation select. Recomputing it costs a carry tree per bank (over
+       480 cells for eight).
+     - high
+     - The flag is taken from the existing overflow nets through one
+       minimum-size gate qualified by the update valid. In the release
+       netlist the overflow is two nets, the positive and the negative half,
+       so each bank's gate is one AOI211 on both halves, the update valid's
+       inverse and the reset. Every bank's loop setup at SS is part of the
+       acceptance.
+     - The ECO's timing report and sign-off run: each bank's accumulator and
+       write data endpoints at SS against release 1.0
+   * - E3
+     - Copying the changed cones breaks the frozen layout
+     - Copying the changed registers' fan-in cones from the resynthesized
+       netlist pulls in the whole read mux of bit 7 and the sequencer's
+       completion logic, removes start cells (which the frozen placement
+       check fails) and breaks the cell goal.
+     - medium
+     - The edit is written by hand as gates in front of the changed D pins,
+       and the old cones stay. The cell goal comes from that count.
+     - The ECO's sign-off run: frozen placement with no cell removed or
+       moved, and at most 100 cells added
+   * - E4
+     - The ECO's start may differ from the shipped database
+     - In a clean build the ECO starts from a rebuilt release 1.0 database,
+       and the release's own records say that its routed timing ECO does not
+       repeat exactly, so the start may differ from release 1.0.
+     - medium
+     - The start is the release 1.0 database as make rebuilds it. The ECO's
+       record compares that start's sign-off figures with release 1.0's
+       run signoff-09, and its DEF checksum with release 1.0's.
+     - The clean rebuild's release sign-off run against signoff-09, and the
+       DEF checksum in the README's release table

@@ -263,7 +263,8 @@ Reset of one domain alone
        released, and a request left without a response must be abandoned by
        the master, or the master must be reset with ``cfg_rst_n``. The
        running view continues on its active copy, and the core domain,
-       streams and status counts are untouched.
+       streams and status counts are untouched, ``STATUS.SATURATED``
+       included.
    * - ``core_rst_n`` alone
      - The running view is abandoned, and a pending commit is cancelled.
        The active copy, sequencer, column path, FIFOs, counts and status
@@ -279,7 +280,8 @@ Reset of one domain alone
        ``s_axil_wready`` low, a write already in the pin registers waits)
        while the core is in reset, and the writes are taken in order after
        the release, so no write, commit included, is lost. Reads are
-       answered, and ``STATUS.CORE_IN_RESET`` is set.
+       answered, and ``STATUS.CORE_IN_RESET`` is set. ``STATUS.SATURATED``
+       reads 0 (from release 1.1).
 
 After a cfg reset, ``COMMIT_PENDING`` reads 0 whether or not the core took
 the pending commit, so you confirm a withdrawn commit from ``VIEW_COUNT`` and
@@ -484,7 +486,7 @@ read-only registers are ignored. Every response is OKAY.
      - bit 0 ``VIEW_BUSY``, bit 1 ``COMMIT_PENDING``, bit 2
        ``CORE_IN_RESET``, bit 3 ``WINDOW_CLEAR``, bit 4
        ``COLUMN_TRUNCATED``, bit 5 ``ROW_TRUNCATED``, bit 6
-       ``STREAM_ERROR``
+       ``STREAM_ERROR``, bit 7 ``SATURATED`` (from release 1.1)
    * - 0x008
      - ``COLUMN_TRUNCATIONS``
      - R
@@ -599,6 +601,48 @@ Status, counts and ``VIEW_COUNT`` are core-domain values read as levels.
      - a beat is dropped, a header cuts a column short, or ``wload_tlast``
        is misplaced
      - a commit takes effect, or by a core reset
+   * - 7
+     - ``SATURATED`` (from release 1.1)
+     - loaded when a view completes, with 1 if a result of that view's voxel
+       pass was clipped
+     - loaded with 0 when a view completes without a clip, or by a core
+       reset
+
+Saturation status
+~~~~~~~~~~~~~~~~~
+
+From release 1.1, ``STATUS.SATURATED`` tells whether the view that
+``VIEW_COUNT`` last counted clipped a result. A result is clipped when it
+saturates to 2^31 - 1 or -2^31: in forward projection the read-modify-write of
+an accumulator, and in backprojection the running sum sent on ``vout_``. The
+window load, the clear and the drain never set it, and neither does a
+saturated product or weight, which the formats never produce.
+
+The core keeps a running flag for the view in progress. The commit that starts
+a view clears it, and any clip of that view's voxel pass sets it. At the edge
+where ``VIEW_COUNT`` counts the view, ``SATURATED`` is loaded from the running
+flag, and it keeps that value until the next view completes. The view
+completes only after every clip of its voxel pass has reached the running
+flag, so a clip in its last voxel counts, also with ``vout_tready`` or
+``wdrain_tready`` held low.
+
+Because ``SATURATED`` changes only at the edge where ``VIEW_COUNT`` counts, a
+commit that was held during view n and starts view n + 1 in the next cycle
+does not hide view n's bit. ``VIEW_BUSY`` is then low for one cycle only, so
+you read the bit by count, not by ``VIEW_BUSY``:
+
+1. Read ``VIEW_COUNT``.
+2. Read ``STATUS``.
+3. Read ``VIEW_COUNT`` again.
+
+If both counts are equal, ``SATURATED`` belongs to the view with that count.
+If they differ, another view completed between the reads, and you repeat the
+sequence. With views that take thousands of cycles the second try succeeds.
+
+A core reset clears ``SATURATED`` and the running flag, together with
+``VIEW_COUNT``, so the first ``STATUS`` read after a core reset ends returns
+0 in bit 7. A cfg reset alone leaves both, and a view that runs through a cfg
+reset sets ``SATURATED`` when it completes as it would without the reset.
 
 Requests that meet
 ------------------
@@ -649,3 +693,11 @@ Requests that meet
    * - Back-pressure on ``vout_tready``
      - ``vin_`` stalls until the output FIFO has room for the next voxel,
        and no result is lost.
+   * - Clips in several banks, in the same cycle or in consecutive cycles
+       (from release 1.1)
+     - ``SATURATED`` reads 1 for the view, once it has completed. The bit
+       does not count clips.
+   * - A clip in view n and a commit for view n + 1 held until view n
+       completes (from release 1.1)
+     - ``SATURATED`` reads 1 from the edge where ``VIEW_COUNT`` counts view
+       n until view n + 1 completes, and then gives view n + 1's value.

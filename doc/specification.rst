@@ -299,6 +299,64 @@ every write that enters the macro at or after the read edge E, which are the
 writes of the four previous voxels of that bank. Write masks are used only by
 window load and drain.
 
+Saturation status
+~~~~~~~~~~~~~~~~~
+
+From release 1.1, ``STATUS.SATURATED`` tells whether the last completed view
+clipped a result. It was added as an ECO on the release 1.0 layout, so its
+logic is small and stands beside the existing paths without changing them.
+
+A clip is a result of the voxel pass that saturates to 2^31 - 1 or -2^31. In
+forward projection it is the read-modify-write of a bank, and each
+``accumulation_bank`` registers the add's overflow qualified by its update
+valid. In backprojection it is the running-sum add, and
+``backprojection_sum`` registers that add's overflow qualified by the valid of
+its stage. Clear, load and drain writes never pass through either add, so they
+never set a flag.
+
+The two bank flags of each group are OR-ed. The groups of the west half of the
+strip are OR-ed on their way to the sequencer. The groups of the east half and
+the sum's flag are OR-ed into one register near the centre of the strip, so no
+flag path crosses more than half the strip in a cycle, as for the broadcast.
+The sequencer keeps a running flag, which any flag sets and which the commit
+that starts a view or a core reset clears. ``SATURATED`` is loaded from the
+running flag at the edge where ``VIEW_COUNT`` counts the view, on the same
+gated clock, and only a core reset clears it. Every new flip-flop has a
+synchronous reset.
+
+The table gives the edge at which each register first holds a clip, for a
+bank update in cycle c or a running-sum add in cycle d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - West banks
+     - East banks
+     - Running sum
+   * - bank or sum flag
+     - c + 1
+     - c + 1
+     - d + 1
+   * - centre register
+     -
+     - c + 2
+     - d + 2
+   * - running flag
+     - c + 2
+     - c + 3
+     - d + 3
+
+The view completes only after every such clip has reached the running flag,
+and the existing pass end already waits long enough, so no delay is added to
+it. The pass ends when the registered datapath busy reads low. A bank is busy
+in the cycle of its update and in the cycle of the write that follows, and the
+sum in the cycle of its add and in the cycle of its output valid, so the
+registered busy stays high up to cycle c + 2 (d + 2). The earliest completion
+is therefore the edge at the end of cycle c + 3 (d + 3), at which the running
+flag already holds the clip. The testbench checks this with clips in the last
+voxel of a view.
+
 Floorplan
 ---------
 
@@ -422,7 +480,8 @@ Units
      -
    * - ``view_sequencer``
      - active registers and row table, copied at commit, the clear, load,
-       voxel pass and drain, and the status counts
+       voxel pass and drain, the status counts, and the running flag and
+       ``SATURATED`` (from release 1.1)
      -
    * - ``voxel_input``
      - pin register and skid buffer, header and voxel split, header FIFO and
