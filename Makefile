@@ -366,7 +366,9 @@ check-function:
 # The checks of the placed database take it as it is (-o), because sub-makes that checked the
 # stage sums at the same time would race on the same checksum files.
 CI_DIR = $(LOGS)/ci
-CI_STEPS := model cases function four-state global-place gate floorplan slvt scan-shift early eco-cases eco-function eco-four-state
+CI_STEPS := model cases function four-state global-place gate floorplan slvt scan-shift early \
+  eco-source eco-cases eco-function eco-four-state
+CI_ECO_SOURCE = -o $(ECO_SOURCE)/design.json
 CI_PLACED = -o $(BUILD_DIR)/5_1_global_place.odb
 CHECK_PLACED = CHECK_DB=$(BUILD_DIR)/5_1_global_place.odb
 
@@ -433,14 +435,20 @@ ci-scan-shift:
 ci-early:
 	$(call ci_step,early,$(CI_PLACED) early)
 
+# The patched copy is made once, and the steps that read it take it as it is
+ci-eco-source:
+	$(call ci_step,eco-source,eco-source)
+
+ci-eco-cases ci-eco-function ci-eco-four-state: ci-eco-source
+
 ci-eco-cases:
-	$(call ci_step,eco-cases,eco-cases-check)
+	$(call ci_step,eco-cases,$(CI_ECO_SOURCE) eco-cases-check)
 
 ci-eco-function:
-	$(call ci_step,eco-function,eco-check-function)
+	$(call ci_step,eco-function,$(CI_ECO_SOURCE) eco-check-function)
 
 ci-eco-four-state:
-	$(call ci_step,eco-four-state,eco-four-state)
+	$(call ci_step,eco-four-state,$(CI_ECO_SOURCE) eco-four-state)
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -520,8 +528,9 @@ scan-shift:
 # Every check runs and prints a PASS or FAIL line, and the target fails at the end if any failed.
 # A missing check target fails, and only the verdict SIGNOFF PASS passes. The checks take the
 # final database and the views as built (-o), so that none of them starts a stage again.
-# Release 1.0 is signed off first and the saturation status ECO of release 1.1 after it, one run
-# at a time, since a whole sign-off run peaks near 43 GB.
+# Release 1.0 is built first and the saturation status ECO of release 1.1 from it. The ECO is
+# signed off first, since it is the one that changed, and release 1.0 after it, one run at a time,
+# since a whole sign-off run peaks near 43 GB.
 SIGNOFF_CHECKS := four-state check-slvt scan-shift check-floorplan check-slices check-feeds check-clocks
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
@@ -552,12 +561,12 @@ signoff-release: final views
 	$(call signoff_level,signoff/$(DESIGN).toml,$(BUILD_DIR),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),)
 
 signoff-saturation: eco-source eco-synth eco-final eco-views
-	$(call signoff_level,signoff/$(DESIGN)_saturation.toml,$(ECO_DIR),build/signoff/$(notdir $(ECO_DIR)),$(ECO_SIGNOFF_FLAGS),RTL_FILES="$(ECO_RTL_FILES)" SLICES_LOG=$(LOGS)/4_slices.log)
+	$(call signoff_level,signoff/$(DESIGN)_saturation.toml,$(ECO_DIR),build/signoff/$(notdir $(ECO_DIR)),$(ECO_SIGNOFF_FLAGS),RTL_FILES="$(ECO_RTL_FILES)" SLICES_LOG=$(LOGS)/4_slices.log FLOORPLAN_REPORT=$(REPORTS)/2_floorplan_utilization.txt)
 
-signoff:
+signoff: final views
 	@+status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-saturation || status=1; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
 	echo "Release 1.0:"; cat $(LOGS)/signoff_summary.txt 2>/dev/null || echo "FAIL no summary"; \
 	echo "Release 1.1, saturation status ECO:"; cat $(ECO_DIR)/logs/signoff_summary.txt 2>/dev/null || echo "FAIL no summary"; \
 	exit $$status

@@ -25,6 +25,9 @@ proc microns {value} {
 
 # Check utilization at the floorplan
 set area_report $report_dir/2_floorplan_utilization.txt
+if {[info exists ::env(FLOORPLAN_REPORT)] && $::env(FLOORPLAN_REPORT) ne ""} {
+  set area_report $::env(FLOORPLAN_REPORT)
+}
 set floorplan_utilization -1
 if {[file exists $area_report]} {
   set handle [open $area_report]

@@ -121,8 +121,10 @@ proc literal {key polarity point} {
 
 # Record the start
 set start_cells [dict create]
+set start_status [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
 puts "Start database $start_db: [dict size $start_cells] instances"
 
@@ -352,18 +354,20 @@ repeat_long_nets 70.0
 puts "Repeaters: $repeaters"
 
 # Place the new cells with every start cell locked
+# Each start cell gets its own status back afterwards, so the macros and the slice registers
+# stay fixed as the floorplan and slice checks require.
 proc place_new_cells {} {
-  global block start_cells
+  global block start_status
   global_connect
   foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
+    if {[dict exists $start_status [$inst getName]]} {
       $inst setPlacementStatus LOCKED
     }
   }
   detailed_placement
   foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-      $inst setPlacementStatus PLACED
+    if {[dict exists $start_status [$inst getName]]} {
+      $inst setPlacementStatus [dict get $start_status [$inst getName]]
     }
   }
 }
