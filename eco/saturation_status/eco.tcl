@@ -159,6 +159,15 @@ puts [format "Start: SS setup WNS %.2f ps, FF hold WNS %.2f ps" $start_setup $st
 step_done "Start timing"
 
 # Free the sites of the fill
+# Each fill cell is recorded first, so that every one that no new cell needs goes back as it
+# was. A cell's pin access depends on its neighbours, and the router stopped with no access
+# point on an untouched register (DRT-1231) after the whole fill had been placed anew.
+set start_fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend start_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
 remove_fillers
 global_route -start_incremental
 
@@ -435,7 +444,8 @@ puts "Cells added: [llength $added]"
 
 # Strip the wires of every net whose pins changed
 set touched [dict create]
-foreach inst $added {
+proc touch_nets {inst} {
+  global touched
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
@@ -443,6 +453,37 @@ foreach inst $added {
     }
   }
 }
+foreach inst $added {
+  touch_nets $inst
+}
+set changed_nets [dict size $touched]
+
+# Strip the nets of the start cells that abut a new cell as well
+# In the clean rebuild the router found no access point on the SI pin of a delay-stage register
+# beside the new cells (DRT-1231) and stopped, with that register's nets still routed as before.
+# Rerouting the neighbours' nets lets the router reach their pins anew.
+set reach [ord::microns_to_dbu 0.3]
+set new_boxes {}
+foreach inst $added {
+  set box [$inst getBBox]
+  lappend new_boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach new_box $new_boxes {
+    lassign $new_box x_min y_min x_max y_max
+    if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
+      touch_nets $inst
+      incr neighbours
+      break
+    }
+  }
+}
+puts "Start cells beside the new cells: $neighbours, their nets and the changed ones: [dict size $touched]"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -453,7 +494,31 @@ puts "Nets to route again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 step_done "Incremental global routing"
 
-# Fill the rows again and route the touched nets
+# Put back the fill that no new cell overlaps, fill the rest of the rows and route
+set restored 0
+foreach entry $start_fill {
+  lassign $entry name master location orient
+  set lib_master [[ord::get_db] findMaster $master]
+  lassign $location x y
+  set x_max [expr {$x + [$lib_master getWidth]}]
+  set y_max [expr {$y + [$lib_master getHeight]}]
+  set free 1
+  foreach new_box $new_boxes {
+    lassign $new_box x_min y_min new_x_max new_y_max
+    if {$x_max > $x_min + $reach && $x < $new_x_max - $reach && $y_max > $y_min && $y < $new_y_max} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block $lib_master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+puts "Fill cells put back: $restored of [llength $start_fill]"
 set fillers {}
 foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -499,6 +564,8 @@ puts $summary "function_cells [expr {[llength $added] - $repeaters - $delay_cell
 puts $summary "repeaters $repeaters"
 puts $summary "hold_delay_cells $delay_cells"
 puts $summary "start_cells_moved $moved"
+puts $summary "nets_with_changed_pins $changed_nets"
+puts $summary "start_cells_beside_new_cells $neighbours"
 puts $summary "nets_rerouted [dict size $touched]"
 puts $summary [format "start_ss_setup_wns_ps %.2f" $start_setup]
 puts $summary [format "start_ff_hold_wns_ps %.2f" $start_hold]
