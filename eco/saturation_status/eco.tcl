@@ -494,38 +494,76 @@ puts "Nets to route again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 step_done "Incremental global routing"
 
-# Put back the fill that no new cell overlaps, fill the rest of the rows and route
+# Put back the fill that no new cell overlaps, fill the rest of its sites and route
+# The detailed placer's filler command does not see fill cells made after its last run, so the
+# sites that the new cells left free are filled here, widest cell first.
+set fill_masters {}
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_R]
+  lappend fill_masters [list [$master getWidth] $master]
+}
+set fill_masters [lsort -integer -decreasing -index 0 $fill_masters]
+proc fill_span {x_min x_max y orient} {
+  global block fill_masters new_fill
+  set x $x_min
+  while {$x < $x_max} {
+    set placed 0
+    foreach entry $fill_masters {
+      lassign $entry width master
+      if {$x + $width <= $x_max} {
+        set inst [odb::dbInst_create $block $master "FILLER_ECO_[incr new_fill]"]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + $width}]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      error "a gap of [expr {$x_max - $x}] dbu at $x $y is narrower than every fill cell"
+    }
+  }
+}
+
 set restored 0
+set new_fill 0
 foreach entry $start_fill {
   lassign $entry name master location orient
   set lib_master [[ord::get_db] findMaster $master]
   lassign $location x y
   set x_max [expr {$x + [$lib_master getWidth]}]
   set y_max [expr {$y + [$lib_master getHeight]}]
-  set free 1
+  set covering {}
   foreach new_box $new_boxes {
     lassign $new_box x_min y_min new_x_max new_y_max
-    if {$x_max > $x_min + $reach && $x < $new_x_max - $reach && $y_max > $y_min && $y < $new_y_max} {
-      set free 0
-      break
+    set new_x_min [expr {$x_min + $reach}]
+    set new_x_max [expr {$new_x_max - $reach}]
+    if {$x_max > $new_x_min && $x < $new_x_max && $y_max > $y_min && $y < $new_y_max} {
+      lappend covering [list $new_x_min $new_x_max]
     }
   }
-  if {$free} {
+  if {$covering eq ""} {
     set inst [odb::dbInst_create $block $lib_master $name]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr restored
+    continue
+  }
+  set start $x
+  foreach span [lsort -integer -index 0 $covering] {
+    lassign $span cover_min cover_max
+    if {$cover_min > $start} {
+      fill_span $start [expr {min($cover_min, $x_max)}] $y $orient
+    }
+    set start [expr {max($start, $cover_max)}]
+  }
+  if {$start < $x_max} {
+    fill_span $start $x_max $y $orient
   }
 }
-puts "Fill cells put back: $restored of [llength $start_fill]"
-set fillers {}
-foreach flavour {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement -prefix FILLER_ECO_ $fillers
+puts "Fill cells put back: $restored of [llength $start_fill], new fill cells: $new_fill"
 check_placement -verbose
 global_connect
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
