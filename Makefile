@@ -626,7 +626,7 @@ $(ECO_DIR)/stamps/eco.sum: $(BUILD_DIR)/final.odb $(VIEWS)/$(DESIGN).spef $(ECO_
 
 $(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/stamps/eco.sum
 	@echo "Saturation status ECO on $(BUILD_DIR)/final.odb, log in $(ECO_DIR)/logs/eco.log"
-	BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/final.odb ECO_START_SPEF=$(VIEWS)/$(DESIGN).spef \
+	BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/final.odb ECO_START_SPEF=$(VIEWS)/$(DESIGN).spef ECO_LOG=$(ECO_DIR)/logs/eco.log \
 	  $(OPENROAD) $(ECO)/eco.tcl > $(ECO_DIR)/logs/eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco.log; exit 1; }
 	@cat $(ECO_DIR)/reports/eco_summary.txt
 

@@ -566,7 +566,43 @@ foreach entry $start_fill {
 puts "Fill cells put back: $restored of [llength $start_fill], new fill cells: $new_fill"
 check_placement -verbose
 global_connect
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Route, and route again when the router stops on a pin without access point
+# The router finds access points only for the pins of the nets that it has to route. When its
+# repair rips up a neighbouring net, that net's pin has none, and it stops (DRT-1231 on the SI pin
+# of a delay-stage register in rebuild-05). The log names the pin, so that pin's nets lose their
+# wires too and the router runs again.
+set route_log $::env(ECO_LOG)
+set pins_without_access {}
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set log_start [file size $route_log]
+  if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt == 3} {
+    error $message
+  }
+  set handle [open $route_log]
+  seek $handle $log_start
+  set text [read $handle]
+  close $handle
+  set found 0
+  foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set inst [inst_named [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    touch_nets $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0 && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    lappend pins_without_access $pin_name
+    incr found
+  }
+  if {$found == 0} {
+    error "the router stopped with DRT-1231 and the log names no pin"
+  }
+  puts "Routing attempt $attempt stopped on $found pins without access point, routing again"
+}
 step_done "Detailed routing"
 if {![design_is_routed]} {
   error "the design has unrouted nets"
@@ -605,6 +641,7 @@ puts $summary "start_cells_moved $moved"
 puts $summary "nets_with_changed_pins $changed_nets"
 puts $summary "start_cells_beside_new_cells $neighbours"
 puts $summary "nets_rerouted [dict size $touched]"
+puts $summary "pins_without_access [llength $pins_without_access]"
 puts $summary [format "start_ss_setup_wns_ps %.2f" $start_setup]
 puts $summary [format "start_ff_hold_wns_ps %.2f" $start_hold]
 puts $summary [format "eco_ss_setup_wns_ps %.2f" $after_setup]
