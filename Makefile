@@ -588,7 +588,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RT
 eco-source: $(ECO_SOURCE)/design.json
 eco-synth: $(ECO_DIR)/synth.v
 eco-nets: $(ECO_DIR)/found_nets.tcl
-eco-layout: $(ECO_DIR)/eco_routed.odb
+eco-layout: $(ECO_DIR)/eco_repaired.odb
 eco-final: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
 
 # Patched copy of the RTL, model and bench
@@ -630,13 +630,23 @@ $(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/stamps/eco.sum
 	  $(OPENROAD) $(ECO)/eco.tcl > $(ECO_DIR)/logs/eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco.log; exit 1; }
 	@cat $(ECO_DIR)/reports/eco_summary.txt
 
+# Route repair of the violations that the ECO's router left
+$(ECO_DIR)/stamps/route_repair.sum: $(ECO_DIR)/eco_routed.odb FORCE
+	$(call checksum,,$(ECO_DIR)/eco_routed.odb $(ECO_DIR)/reports/eco_drc.rpt flow/setup.tcl flow/wire_rc.tcl $(ECO)/route_repair.tcl)
+
+$(ECO_DIR)/eco_repaired.odb: $(ECO_DIR)/stamps/route_repair.sum
+	@echo "Route repair of the ECO, log in $(ECO_DIR)/logs/route_repair.log"
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(ECO)/route_repair.tcl > $(ECO_DIR)/logs/route_repair.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/route_repair.log; exit 1; }
+	@cat $(ECO_DIR)/reports/route_repair_summary.txt
+
 # Final database, GDS, picture and views of the ECO, by the release's rules
-$(ECO_DIR)/stamps/final.sum: $(ECO_DIR)/eco_routed.odb FORCE
-	$(call checksum,,$(ECO_DIR)/eco_routed.odb flow/setup.tcl flow/final.tcl)
+$(ECO_DIR)/stamps/final.sum: $(ECO_DIR)/eco_repaired.odb FORCE
+	$(call checksum,,$(ECO_DIR)/eco_repaired.odb flow/setup.tcl flow/final.tcl)
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/final.sum
 	@echo "Final database of the ECO"
-	BUILD_DIR=$(ECO_DIR) ROUTED_DB=$(ECO_DIR)/eco_routed.odb $(OPENROAD) flow/final.tcl > $(ECO_DIR)/logs/8_final.log 2>&1 \
+	BUILD_DIR=$(ECO_DIR) ROUTED_DB=$(ECO_DIR)/eco_repaired.odb $(OPENROAD) flow/final.tcl > $(ECO_DIR)/logs/8_final.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/8_final.log; exit 1; }
 
 $(ECO_DIR)/final.gds $(ECO_DIR)/final.png: $(ECO_DIR)/final.odb

@@ -122,9 +122,18 @@ net in one polarity only.
 Each new flop takes the clock and scan enable of the release register beside
 it and goes into that register's scan chain just ahead of it, so each chain
 that gains a flop grows by one. A flag net longer than 70 um gets a repeater
-at its middle. After the edit the fill is taken out, the new cells are
-legalized with every start cell locked, the wires of every net whose pins
-changed are removed, and those nets are routed again with the fill put back.
+at its middle.
+
+After the edit the fill is taken out and the new cells are legalized with
+every start cell locked, each start cell keeping its own placement status.
+Hold at every changed D pin and new scan hop is checked on placement
+estimates, and a pin under 25 ps gets a delay cell. The wires of every net
+whose pins changed are removed, and so are those of the start cells that abut
+a new cell. Every fill cell that no new cell overlaps is put back as it was,
+the sites left free are filled, and the removed nets are routed again. If the
+router stops on a pin without access point (DRT-1231), which happens when its
+repair rips up an untouched neighbour's net, that pin's nets lose their wires
+too and the router runs again.
 
 Testbench
 ---------
