@@ -649,7 +649,10 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/final.sum
 	BUILD_DIR=$(ECO_DIR) ROUTED_DB=$(ECO_DIR)/eco_repaired.odb $(OPENROAD) flow/final.tcl > $(ECO_DIR)/logs/8_final.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/8_final.log; exit 1; }
 
+# The sub-make takes the final database as it is (-o), so the old GDS and picture go first, or
+# it would keep them.
 $(ECO_DIR)/final.gds $(ECO_DIR)/final.png: $(ECO_DIR)/final.odb
+	@rm -f $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
 	+@$(ECO_MAKE) -o $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
 
 eco-views: $(ECO_DIR)/final.odb
@@ -671,3 +674,11 @@ eco-check-function: $(ECO_SOURCE)/design.json
 eco-four-state: $(ECO_SOURCE)/design.json
 	+@$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" four-state
 
+
+# Bank loop endpoints at SS on the final database and its SPEF view
+.PHONY: bank-report
+bank-report:
+	@mkdir -p $(REPORTS)
+	CHECK_DB=$(BUILD_DIR)/final.odb CHECK_SPEF=$(VIEWS)/$(DESIGN).spef BANK_REPORT=$(REPORTS)/banks_final.txt TIMING_CORNER=slow \
+	  $(OPENROAD) $(ECO)/bank_report.tcl > $(LOGS)/bank_report.log 2>&1 || { tail -5 $(LOGS)/bank_report.log; exit 1; }
+	@cat $(REPORTS)/banks_final.txt
