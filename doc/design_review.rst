@@ -341,8 +341,9 @@ reading gave four findings (E1 to E4), and each changed the plan.
        so each bank's gate is one AOI211 on both halves, the update valid's
        inverse and the reset. Every bank's loop setup at SS is part of the
        acceptance.
-     - The ECO's timing report and sign-off run: each bank's accumulator and
-       write data endpoints at SS against release 1.0
+     - ``signoff-11`` (setup +9.1 ps at SS) and ``make bank-report``: each
+       bank's accumulator and write data endpoints at SS against release
+       1.0, none below 12.5 ps
    * - E3
      - Copying the changed cones breaks the frozen layout
      - Copying the changed registers' fan-in cones from the resynthesized
@@ -352,8 +353,8 @@ reading gave four findings (E1 to E4), and each changed the plan.
      - medium
      - The edit is written by hand as gates in front of the changed D pins,
        and the old cones stay. The cell goal comes from that count.
-     - The ECO's sign-off run: frozen placement with no cell removed or
-       moved, and at most 100 cells added
+     - ``signoff-11``: frozen placement, pins, outline and clock tree pass,
+       40 cells added, none moved, removed or resized
    * - E4
      - The ECO's start may differ from the shipped database
      - In a clean build the ECO starts from a rebuilt release 1.0 database,
@@ -363,5 +364,7 @@ reading gave four findings (E1 to E4), and each changed the plan.
      - The start is the release 1.0 database as make rebuilds it. The ECO's
        record compares that start's sign-off figures with release 1.0's
        run signoff-09, and its DEF checksum with release 1.0's.
-     - The clean rebuild's release sign-off run against signoff-09, and the
-       DEF checksum in the README's release table
+     - ``rebuild-05``: the rebuilt start's final DEF differs from release
+       1.0's (one mirrored cell and some wires), and the ECO read it at
+       +9.72 ps setup and +0.92 ps FF hold against +9.70 and +0.93 ps; the
+       sign-off run of the rebuilt start has not run yet

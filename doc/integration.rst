@@ -258,6 +258,34 @@ passes through a macro, in the timing models and in the sign-off record, is
 therefore an estimate. The kit has no layout for the macro, so its cell in
 the GDS view is empty and you must place the macro's layout at chip level.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``STATUS.SATURATED`` (Erding-SFP interface, section
+Saturation status) and changes nothing else that the chip sees. It was made
+as an ECO on the release 1.0 database (``eco/saturation_status``), so the
+outline, the pins and their order, the placement of every release 1.0 cell,
+the supply grid and the register map stay as they were. The ECO adds 40
+cells and routes 272 nets again (sign-off run ``signoff-11``).
+
+For the chip this means:
+
+- A chip built on the release 1.0 views can take the release 1.1 views in
+  their place. The LEF is unchanged, and the timing models were checked
+  against the ECO's database as for release 1.0 (section Hand-off views).
+- Software reads ``SATURATED`` by the sequence ``VIEW_COUNT``, ``STATUS``,
+  ``VIEW_COUNT``. A driver written for release 1.0 sees bit 7 set after a
+  view that clipped, so it must not expect that bit to read 0.
+- The twelve new flip-flops are scan flops, each on the chain of the register
+  beside it, so chains 0 to 6 grow to 1,954, 1,954, 1,953, 1,953, 1,954,
+  1,953 and 1,955 flip-flops, and chains 7 and 8 keep 1,948 and 1,059. Your
+  scan patterns must use the new lengths.
+- Hold inside the block at FF is 0.83 ps in ``signoff-11``, against 0.93 ps
+  in release 1.0, so a chip that times the block flat has 0.1 ps less
+  margin.
+- The figures of release 1.1 come from its own sign-off run, named in the
+  README, and differ from those of release 1.0 where the table there says.
+
 Basis of the figures
 --------------------
 

@@ -475,3 +475,80 @@ that decided something.
      - 
      - 
      - ``signoff_09.rst``
+   * - ``saturation-01``
+     - patched RTL, final database of ``rebuild-04``
+     - saturation status ECO, routed: equivalence and frozen pass, FF hold missed at STATUS bit 7
+     - +9.31
+     - 0
+     - -0.95
+     - 
+     - 0
+     - +35
+     - 
+     - ``saturation_01.rst``
+   * - ``saturation-02``
+     - final database of ``rebuild-04``
+     - the ECO with hold checked at STATUS bit 7 (5 delay cells); stopped by hand in detailed routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - +40
+     - 
+     - ``saturation_02.rst``
+   * - ``rebuild-05``
+     - frozen RTL, flow of ``d9d99fe``
+     - clean rebuild of release 1.0 through the views; equal to ``rebuild-04`` through detailed routing, final DEF not equal
+     - +9.72
+     - 0
+     - +0.92
+     - 0
+     - 0
+     - 
+     - 
+     - ``rebuild_05.rst``
+   * - ``saturation-03`` to ``-05``
+     - final database of ``rebuild-05``
+     - the ECO stopped: no access point on an untouched pin (DRT-1231), then fill placed over restored fill (DPL-0033), then DRT-1231 again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - +40
+     - 
+     - ``rebuild_05.rst``
+   * - ``saturation-06``
+     - final database of ``rebuild-05``
+     - the ECO routed after a second router run; 27 violations left
+     - +8.99
+     - 0
+     - +0.83
+     - 0
+     - 27
+     - +40
+     - 
+     - ``rebuild_05.rst``
+   * - ``route-repair-01``
+     - ``saturation-06``
+     - 28 nets of the violations routed again
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - ``rebuild_05.rst``
+   * - ``signoff-11``
+     - final database of ``route-repair-01`` (release 1.1)
+     - whole sign-off run of the ECO's configuration with ``--record``: SIGNOFF PASS, every project check passed
+     - +9.1
+     - 0
+     - +0.83
+     - 0
+     - 0
+     - 167,499
+     - 66.45%
+     - ``rebuild_05.rst``

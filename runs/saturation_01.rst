@@ -1,8 +1,10 @@
 Saturation status ECO, first run
 ================================
 
-``saturation-01`` ran ``eco/saturation_status/eco.tcl`` on the final
-database of ``rebuild-04``, whose DEF is release 1.0's, at 14 threads. Its
+``saturation-01`` ran ``eco/saturation_status/eco.tcl``, as it stood before
+its first commit (``2bfeb0a``, which already holds the hold fix below), on
+the final database of ``rebuild-04``, whose DEF is release 1.0's, at 14
+threads. Its
 start read the release SPEF view and gave the figures of ``signoff-09``
 (SS setup +9.70 ps, FF hold +0.93 ps). The edit added 30 cells for the
 function (AOI211 and a scan flop in each bank, the sum's flag with one
@@ -46,5 +48,11 @@ their slack within 0.4 ps, except bank 0's write data (44.6 to 30.2 ps) and
 bank 7's (45.3 to 42.9 ps), whose worst paths now pass the new gate's load.
 Every bank stays at least 12.4 ps positive.
 
-Not run on this database: the timing, layout and deck groups of sign-off, and
-the project's own layout checks, since the hold miss had to be mended first.
+The project's own checks on its final database passed for the SLVT share
+(4.09%) and the feed points, and the floorplan and scan check counted the
+nine chains with the twelve new flops in chains 0 to 6 (1,953 to 1,955
+flops each, against 1,952 before; chains 7 and 8 unchanged). The floorplan and slice checks failed, because the script had set every
+start cell to PLACED after legalization, so the macros and the slice
+registers were no longer fixed. The script now gives each start cell its own
+status back. Not run on this database: the timing, layout and deck groups of
+sign-off, since the hold miss had to be mended first.

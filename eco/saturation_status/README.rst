@@ -35,6 +35,12 @@ Files
    * - ``eco.tcl``
      - the edit, placement, routing and timing report on the release 1.0
        final database
+   * - ``route_repair.tcl``
+     - routes again, in a session of its own, the nets of any violations
+       that the ECO's router left
+   * - ``bank_report.tcl``
+     - each bank's worst accumulator and write data setup at SS on a final
+       database (``make bank-report``)
 
 The sign-off configuration is ``signoff/erding_sfp_saturation.toml``. It
 includes the same locked limits as release 1.0 and the settings shared with
@@ -64,7 +70,8 @@ off the ECO. The ECO's targets alone are:
      - ``found_nets.tcl``: the nets that ``find_nets.py`` found in the
        release netlist view
    * - ``make eco-layout``
-     - ``eco_routed.odb`` and the reports ``reports/eco_*``
+     - ``eco_routed.odb`` and the reports ``reports/eco_*``, then
+       ``eco_repaired.odb`` from the route repair
    * - ``make eco-final``
      - ``final.odb``, ``final.def``, ``final.gds`` and ``final.png``
    * - ``make eco-views``
