@@ -271,8 +271,10 @@ cells and routes 272 nets again (sign-off run ``signoff-11``).
 For the chip this means:
 
 - A chip built on the release 1.0 views can take the release 1.1 views in
-  their place. The LEF is unchanged, and the timing models were checked
-  against the ECO's database as for release 1.0 (section Hand-off views).
+  their place. The LEF equals release 1.0's (compared by ``diff``), and the
+  timing models passed ``make check-views`` on the ECO's database of the
+  clean rebuild ``rebuild-05``, within 0.6 ps of the block at SS and FF
+  (section Hand-off views).
 - Software reads ``SATURATED`` by the sequence ``VIEW_COUNT``, ``STATUS``,
   ``VIEW_COUNT``. A driver written for release 1.0 sees bit 7 set after a
   view that clipped, so it must not expect that bit to read 0.

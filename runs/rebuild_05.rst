@@ -169,3 +169,9 @@ within 0.4 ps of release 1.0 except the write data of bank 0 (44.64 to
 30.12 ps) and of bank 7 (45.27 to 42.76 ps), whose worst paths now pass the
 new gate's load on an overflow net. The least slack of any bank loop is
 12.51 ps (bank 6's write data).
+
+After the run, ``make check-views`` on the ECO's database and views passed
+(``signoff_11/check_views.txt``): the LEF matches the database, and the SS
+and FF timing models give input setup and hold equal to the block's and
+clock to output 0.3 to 0.6 ps under it. The ECO's LEF equals release 1.0's
+(``diff``).

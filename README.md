@@ -7,61 +7,95 @@ for every voxel of a broadcast voxel stream, computes the separable footprint
 projection it adds the weighted voxel into the window; in backprojection it
 adds the weighted window samples to the voxel's running sum. The block,
 `erding_sfp`, is hardened flat in ASAP7 at 937.5 ps (core_clk) with eight
-128 x 64 two-port register-file macros (`FOOTPRINT_COLUMNS` = 4).
+128 x 64 two-port register-file macros (`FOOTPRINT_COLUMNS` = 4). Release 1.1
+adds a status bit, `STATUS.SATURATED`, that tells software whether the last
+completed view clipped a result, as a functional ECO on the release 1.0
+layout.
 
-![Routed layout](runs/routed_layout.png)
+![Routed layout](runs/release_1_1_layout.png)
 
-The picture shows the final database of the clean rebuild `rebuild-04` after
-its ECO and Vt trim: the eight bank macros (dark) upright on the south edge in
-four mirrored pairs, flip-flops in blue and logic in green. The outline is
-fixed at RTL freeze: a die of 395.28 x 98.82 um around a core of 378.0 x
-94.5 um (4:1), 54.30% utilized at the floorplan by the frozen RTL.
+The picture shows the final database of release 1.1, the saturation status
+ECO of the clean rebuild `rebuild-05` (`route-repair-01`): the eight bank
+macros (dark) upright on the south edge in four mirrored pairs, flip-flops in
+blue and logic in green. The ECO's 40 cells are too few to see at this scale.
+The outline is fixed at RTL freeze: a die of 395.28 x 98.82 um around a core
+of 378.0 x 94.5 um (4:1), 54.30% utilized at the floorplan by the frozen RTL.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `faf37a4` (tag `release-1.0`). The RTL is frozen at commit `bc1ce06`,
-and the flow files of the release are those of commit `2718821`. `make signoff`
-ran from a clean checkout with an empty build folder (`rebuild-04`,
-`runs/rebuild_04.rst`), and, after the Vt trim gained its clock spread step,
-again from the Vt trim on in the same build folder. Its whole sign-off run
-`signoff-09`, with `--record`, ended SIGNOFF PASS, and every check of the
-project that `make signoff` runs after it passed (`runs/signoff_09.rst`). The
-release run `signoff-10`, `signoff run signoff/erding_sfp.toml --release` on
-the same database at commit `faf37a4`, ended SIGNOFF PASS with 29 checks
-passed, the record among them, and frozen, antenna, rebuilt, levels and
-faults not applicable. The figures below come from `signoff-09`, whose row
-`runs/signoff.csv` holds at commit `faf37a4`, and the release run repeated
-them.
+Each release is named by its commit. A release's figures come from the sign-off
+runs in its row, and its final DEF, which carries no date, is identified by
+its SHA-256 (the GDS carries its write time in its headers, so two streams of
+one database differ).
+
+| Release | Commit | RTL | Sign-off runs | Final DEF (SHA-256) |
+|---|---|---|---|---|
+| 1.0 | `faf37a4` | `rtl/` frozen at `bc1ce06`, flow files of `2718821` | `signoff-09` (recorded), `signoff-10` (release) | `cf1defff768617a03e405b44e04d0c4e6b442a0debb583db4bd8531bc57806a9` |
+| 1.1 | `f5a5ffb` | release 1.0's with `eco/saturation_status/rtl.patch` applied to a copy | `signoff-11` (recorded); the release run is still to run | `bca6e0d87bf3b6e772f4e090d88ff43cf1cb0ae481ad9c9a85ac2b06d2349320` |
+
+Release 1.0 is the block as first signed off. `make signoff` ran from a clean
+checkout with an empty build folder (`rebuild-04`, `runs/rebuild_04.rst`),
+and, after the Vt trim gained its clock spread step, again from the Vt trim
+on in the same build folder. Its whole sign-off run `signoff-09`, with
+`--record`, ended SIGNOFF PASS, and every check of the project that `make
+signoff` runs after it passed (`runs/signoff_09.rst`). The release run
+`signoff-10`, `signoff run signoff/erding_sfp.toml --release` on the same
+database, ended SIGNOFF PASS with 29 checks passed, the record among them, and
+frozen, antenna, rebuilt, levels and faults not applicable.
+
+Release 1.1 adds `STATUS.SATURATED`, which tells whether the last completed
+view clipped a result (Erding-SFP interface, section Saturation status). It is
+a functional ECO on the release 1.0 database (`eco/saturation_status/README.rst`):
+the release 1.0 RTL, testbench, constraints and flow are unchanged, so make
+still builds release 1.0, and the ECO's script adds 40 cells to that
+database with no start cell moved or removed. `make signoff` ran in a fresh
+clone with an empty build folder (`rebuild-05`, `runs/rebuild_05.rst`): its
+stages rebuilt release 1.0, and the ECO's sign-off run `signoff-11`, with
+`--record`, ended SIGNOFF PASS with every project check passing after it. The
+ECO stopped four times in that rebuild, and once its GDS step kept an old GDS,
+and each was mended in between, so `make signoff` ran six times in that
+clone, each from the ECO on. The rebuilt
+release 1.0 database is not release 1.0's: its final DEF differs in one
+mirrored cell and some wires (SHA-256 `df7d03bd...`, against `cf1defff...`),
+because the release's timing ECO does not route exactly the same way twice.
+The release 1.0 sign-off run of that rebuild and the release run of release
+1.1 (`--release`) were not run in the session's time.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup, 937.5 ps, 5% OCV, 28 ps uncertainty, both modes, SS, TT and FF | WNS >= 0 | +9.7 ps at SS, +171.7 ps at TT, +246.9 ps at FF | `signoff-09` |
-| Hold, both modes, SS, TT and FF | >= 0 | +0.93 ps at FF, +9.3 ps at TT, +15.4 ps at SS | `signoff-09` |
-| Input and output budgets: voxel, window, AXI4-Lite | 375, 420, 1,030 ps | constrained as specified (`sdc` and `constrained` pass); output setup +116.8 ps and output hold +11.3 ps at worst | `signoff-09` |
-| Port registers within 5% of the period of their clock's mean | 46.9 ps | core_clk 28.5 ps at SS, cfg_clk 7.5 ps | `signoff-09` |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 289 ps against 320 ps | `signoff-09` |
-| Clock-pin slew at TT | <= 60 ps | 43.8 ps | `signoff-09` |
-| Clock spread at SS, macro taps 10 to 40 ps ahead of their slice registers | 120 ps, 10 to 40 ps | spread 112.7 ps at SS, 86.6 ps at FF; taps 16.5 to 31.4 ps at SS, 11.3 to 24.6 ps at FF | `make check-clocks` in `signoff-09` |
-| SLVT share | <= 25% of cells | 4.09% (6,843 cells, `make check-slvt`) | `signoff-09` |
-| Static IR drop per rail at SS | <= 3% | 2.13% (13.4 mV) on VSS, 1.84% on VDD, at 103.7 mW, fed at the M8 crossings | `signoff-09` |
-| Slice registers in their slices, routed | all | passed (`make check-slices`) | `signoff-09` |
-| Routing, DRC, LVS | no marker | clean | `signoff-09` |
-| Die area | <= 39,062 um2 | 39,061.6 um2 | `signoff-09` |
-| Utilization at floorplan | 54% | 54.30%; 66.4% placed with repair and hold cells | `rebuild-04`, `signoff-09` |
-| Forward and backprojection throughput | >= 0.9 voxel/cycle | 0.946 and 0.954 | `signoff-09` |
-| Testbench on RTL and netlists | all runs pass | 16 of 16 bench items, gate level 24 of 24 | `signoff-09` |
-| Line and branch coverage | >= 90% | 99.61% and 98.88% | `signoff-09` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 in control | `signoff-09` |
-| Timing models against the block | within 10 ps | input setup and hold equal, clock to output 0.3 to 0.5 ps under the block, at SS and FF | `make check-views` on `rebuild-04` |
+The release 1.0 figures come from `signoff-09` on `rebuild-04`, and the release
+1.1 figures from `signoff-11` on the ECO of `rebuild-05`, with the project's
+checks that `make signoff` runs after each.
 
-The runs are in `runs/README.rst`. `runs/rebuild_04.rst` describes the
-rebuild, its first sign-off run `signoff-08` (SIGNOFF PASS, clock spread
-128.4 ps) and the clock spread step, and `runs/signoff_09.rst` the recorded
-run and the release run.
+| Target | Limit | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Setup, 937.5 ps, 5% OCV, 28 ps uncertainty, both modes, SS, TT and FF | WNS >= 0 | +9.7 ps at SS, +171.7 ps at TT, +246.9 ps at FF | +9.1 ps at SS, +171.8 ps at TT, +244.5 ps at FF |
+| Hold, both modes, SS, TT and FF | >= 0 | +0.93 ps at FF, +9.3 ps at TT, +15.4 ps at SS | +0.83 ps at FF, +9.3 ps at TT, +15.4 ps at SS |
+| Input and output budgets: voxel, window, AXI4-Lite | 375, 420, 1,030 ps | constrained as specified (`sdc` and `constrained` pass); output setup +116.8 ps and output hold +11.3 ps at worst | constrained as specified (`sdc` and `constrained` pass) |
+| Port registers within 5% of the period of their clock's mean | 46.9 ps | core_clk 28.5 ps at SS, cfg_clk 7.5 ps | core_clk 28.5 ps at SS |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 289 ps against 320 ps | met (`electrical` passes) |
+| Clock-pin slew at TT | <= 60 ps | 43.8 ps | 43.8 ps |
+| Clock spread at SS, macro taps 10 to 40 ps ahead of their slice registers | 120 ps, 10 to 40 ps | spread 112.7 ps at SS, 86.6 ps at FF; taps 16.5 to 31.4 ps at SS, 11.3 to 24.6 ps at FF | spread 112.5 ps at SS, 86.5 ps at FF; taps 16.5 to 31.3 ps at SS, 11.3 to 24.6 ps at FF |
+| SLVT share | <= 25% of cells | 4.09% (6,843 cells) | 4.09% (6,843 cells) |
+| Static IR drop per rail at SS | <= 3% | 2.13% (13.4 mV) on VSS, 1.84% on VDD, at 103.7 mW, fed at the M8 crossings | 2.13% (13.4 mV) at worst, at 103.7 mW |
+| Slice registers in their slices, routed | all | passed | passed |
+| Routing, DRC, LVS | no marker | clean | clean |
+| Die area | <= 39,062 um2 | 39,061.6 um2 | 39,061.6 um2 |
+| Utilization at floorplan | 54% | 54.30%; 66.43% placed with repair and hold cells | 54.30% (release 1.0's floorplan); 66.45% placed |
+| Forward and backprojection throughput | >= 0.9 voxel/cycle | 0.946 and 0.954 | 0.946 and 0.954 |
+| Testbench on RTL and netlists | all runs pass | 16 of 16 bench items, gate level 24 of 24 | 16 of 16 bench items (with the status scenarios), gate level 24 of 24 |
+| Line and branch coverage | >= 90% | 99.61% and 98.88% | 99.81% and 99.18% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 in control | 26 of 30 (86.7%), 18 of 20 in control |
+| ECO cells (release 1.1 goals) | at most 100 added, none moved or removed | | 40 added, 0 moved, 0 removed, 0 resized; 272 nets rerouted |
+| Timing models against the block | within 10 ps | input setup and hold equal, clock to output 0.3 to 0.5 ps under the block, at SS and FF (`make check-views` on `rebuild-04`) | input setup and hold equal, clock to output 0.3 to 0.6 ps under the block, at SS and FF; LEF equal to release 1.0's (`make check-views` on the ECO of `rebuild-05`) |
+
+The runs are in `runs/README.rst`. `runs/rebuild_04.rst` and
+`runs/signoff_09.rst` describe release 1.0's rebuild and sign-off runs, and
+`runs/rebuild_05.rst` release 1.1's.
 
 ## What is closed and what is open
+
+### Release 1.0
 
 Closed: the specification, interface, review and integration documents, the
 bit-exact reference model and its generated cases, the full RTL, the
@@ -116,6 +150,54 @@ mended:
   of them in the RTL and the testbench; they have not been reviewed one by
   one.
 
+### Release 1.1
+
+Closed: `STATUS.SATURATED` in the specification, the interface document and
+the design review (E1 to E4); the RTL, model and bench patches, 16 generated
+status cases, and the twelve bench runs with the status scenarios (every run
+passes on the patched RTL, and 11 of the 12 fail on release 1.0's RTL); line
+and branch coverage and mutants on the patched design; the ECO script on the
+release 1.0 database with its net finder and route repair; the ECO's sign-off
+configuration with its frozen table and goals, and its whole sign-off run
+`signoff-11`, SIGNOFF PASS, with every project check on the ECO's database
+passing; the hand-off views of the ECO's database (`make check-views`
+passed, and the LEF equals release 1.0's by `diff`); and CI on the patched
+copy (`ci: 14 passed, 0 failed` at commit `3e5054e`, in 16 minutes beside a
+routing run).
+
+Open, and weaknesses:
+
+- The release run of release 1.1 (`signoff run
+  signoff/erding_sfp_saturation.toml --release`) has not run, so release 1.1
+  is recorded but not released.
+- `make signoff` in `rebuild-05` did not reach its release 1.0 sign-off run,
+  which was stopped as it began for lack of time. The rebuilt start is
+  therefore not signed off, and its figures against `signoff-09` are the
+  flow's own (+9.72 ps setup and +0.92 ps FF hold, against +9.70 and +0.93).
+- The rebuilt release 1.0 database is not release 1.0's (final DEF
+  `df7d03bd...` against `cf1defff...`), so release 1.1 is an ECO on a
+  database that differs from the shipped one in one mirrored cell and some
+  wires.
+- The ECO's router stopped on a pin without access point in the clean
+  rebuild, and its second attempt left 27 violations, which the route repair
+  stage cleared. The script routes again after such a stop by reading the
+  pin from its own log.
+- The ECO routes 297 nets again by its own count (272 by sign-off's), more
+  than the 117 whose pins changed, because it also strips the nets of the 64
+  start cells beside the new cells and of the pin without access point.
+- Hold at FF is met by 0.83 ps, 0.1 ps less than in release 1.0.
+- The ECO's nets are found by random simulation of the release netlist;
+  sign-off's equivalence check is what proves the result.
+- Five delay cells were added before routing on placement estimates, with a
+  25 ps margin taken from the first run's differences between estimates and
+  routed hold; four of them are on scan hops that may have met hold without
+  them.
+- The status bench cannot see the running flag's clear by a core reset, puts
+  resets after a clip where the clip is seen at a port (a few cycles after
+  it), and does not check that `VIEW_BUSY` is low for exactly one cycle
+  between held views (`eco/saturation_status/README.rst`, section Limits of
+  the tests).
+
 ## Tools
 
 The project needs OpenROAD, Yosys (with `read_slang`), Verilator, Icarus
@@ -127,7 +209,7 @@ installed sign-off command, whose verdict SIGNOFF PASS is the only sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, regenerated cases compared with `tests/cases`, `signoff` lock, design, bench, coverage and mutants, the four-state check, the flow through global placement with its gate, the floorplan, SLVT and scan shift checks, and `signoff --early`, side by side, ending with the count of steps passed and failed |
+| `make ci` | the test command: model self-check, regenerated cases compared with `tests/cases`, `signoff` lock, design, bench, coverage and mutants, the four-state check, the flow through global placement with its gate, the floorplan, SLVT and scan shift checks, and `signoff --early`, then the same model, cases, function and four-state checks on the patched copy of release 1.1, side by side, ending with the count of steps passed and failed |
 | `make place` | synthesis, floorplan, scan swap, bank slices, global placement, chain stitching, repair and detailed placement into `build/erding_sfp/` |
 | `make check-floorplan` | holds the placed database to the floorplan and scan plan |
 | `make four-state`, `make check-slvt`, `make scan-shift` | four-state reset check in Icarus, SLVT share, scan shift through every chain |
@@ -135,7 +217,9 @@ installed sign-off command, whose verdict SIGNOFF PASS is the only sign-off.
 | `make views` | hand-off views: GDS, LEF, netlist, SPEF, Liberty at SS and FF (one corner a session), SDC for both modes |
 | `make check-slices`, `make check-feeds`, `make check-clocks` | slice registers in their slices, feed points at the M8 crossings, clock spread and macro taps on the final database |
 | `make chip-slices` | the slice script on a chip database that holds the block as one instance (see the integration notes, section Slices in the chip) |
-| `make signoff` | rebuilds through the views, runs `signoff run signoff/erding_sfp.toml` in full and every check above, and fails if any fails |
+| `make signoff` | builds release 1.0 through its views and the ECO of release 1.1 from it, runs `signoff run` in full on `signoff/erding_sfp_saturation.toml` and then on `signoff/erding_sfp.toml`, runs every check above on both final databases, and fails if any fails |
+| `make signoff-saturation`, `make signoff-release` | the same for one release alone |
+| `make eco-source eco-synth eco-final eco-views` | the patched copy in `build/erding_sfp_saturation/src`, its synthesis for equivalence, the ECO on the release 1.0 final database with its GDS and picture, and its views (`eco/saturation_status/README.rst`) |
 | `make check-vt-trim-test` | gives the Vt trim the ECO database without the wires of the cells that the last trim swapped, and passes only if the trim stops on the open net |
 | `make check-views` | holds the LEF to the die, pin edges and layers of the final database, and the SS and FF timing models within 10 ps of the block's own timing on its SPEF at a few ports; `make check-views-test` gives it bad views that must fail |
 | `signoff run signoff/erding_sfp.toml --only bench` | the testbench on the RTL |
@@ -150,10 +234,12 @@ SIGNOFF_FLAGS=--record` on 15 cores (the flow's results repeat only at the
 same thread count, and the ECO's detailed routing not exactly even then;
 `SIGNOFF_JOBS` sets the sign-off run's jobs, 4 by default). Its stages from
 an empty folder to the views took 90 minutes, the sign-off run 40 minutes and
-the checks after it 6 minutes. `.ci/run`, with an empty `HOME` in a fresh clone
-of commit `faf37a4`, ran `make ci THREADS=8` in 12 minutes beside a whole
-sign-off run, 9 of them in synthesis through global placement, and ended
-`ci: 10 passed, 0 failed`.
+the checks after it 6 minutes. For release 1.1, `make signoff THREADS=14
+ECO_SIGNOFF_FLAGS=--record` records the ECO's run and not release 1.0's; in
+`rebuild-05` the ECO took 27 minutes, its route repair 12, its final database
+and views 10, and its sign-off run 40. `.ci/run`, with an empty
+`HOME` in a fresh clone of commit `3e5054e`, ran `make ci THREADS=8` in 16
+minutes beside a routing run and ended `ci: 14 passed, 0 failed`.
 
 ## Layout of the repository
 
@@ -166,5 +252,6 @@ sign-off run, 9 of them in synthesis through global placement, and ended
 | `tests/` | generated cases and the project's macro model |
 | `constraints/` | SDC for functional and shift modes, and for the flow's repair |
 | `flow/` | Tcl flow on OpenROAD with Yosys synthesis |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of both releases, their shared settings, locked limits and open items |
+| `eco/` | the saturation status ECO of release 1.1: patches, net finder and ECO script |
 | `runs/` | run table, run records, report excerpts and the layout picture |
