@@ -162,8 +162,7 @@ configuration with its frozen table and goals, and its whole sign-off run
 `signoff-11`, SIGNOFF PASS, with every project check on the ECO's database
 passing; the hand-off views of the ECO's database (`make check-views`
 passed, and the LEF equals release 1.0's by `diff`); and CI on the patched
-copy (`ci: 14 passed, 0 failed` at commit `3e5054e`, in 16 minutes beside a
-routing run).
+copy (`ci: 14 passed, 0 failed` at commit `5267bea`, in 11 minutes).
 
 Open, and weaknesses:
 
@@ -238,8 +237,8 @@ the checks after it 6 minutes. For release 1.1, `make signoff THREADS=14
 ECO_SIGNOFF_FLAGS=--record` records the ECO's run and not release 1.0's; in
 `rebuild-05` the ECO took 27 minutes, its route repair 12, its final database
 and views 10, and its sign-off run 40. `.ci/run`, with an empty
-`HOME` in a fresh clone of commit `3e5054e`, ran `make ci THREADS=8` in 16
-minutes beside a routing run and ended `ci: 14 passed, 0 failed`.
+`HOME` in a fresh clone of commit `5267bea`, ran `make ci THREADS=8` in 11
+minutes on an otherwise idle machine and ended `ci: 14 passed, 0 failed`.
 
 ## Layout of the repository
 
