@@ -341,7 +341,7 @@ reading gave four findings (E1 to E4), and each changed the plan.
        so each bank's gate is one AOI211 on both halves, the update valid's
        inverse and the reset. Every bank's loop setup at SS is part of the
        acceptance.
-     - ``signoff-11`` (setup +9.1 ps at SS) and ``make bank-report``: each
+     - ``signoff-11`` (setup +9.1 ps at SS), ``signoff-12`` (+10.6 ps) and ``make bank-report``: each
        bank's accumulator and write data endpoints at SS against release
        1.0, none below 12.5 ps
    * - E3
@@ -366,5 +366,7 @@ reading gave four findings (E1 to E4), and each changed the plan.
        run signoff-09, and its DEF checksum with release 1.0's.
      - ``rebuild-05``: the rebuilt start's final DEF differs from release
        1.0's (one mirrored cell and some wires), and the ECO read it at
-       +9.72 ps setup and +0.92 ps FF hold against +9.70 and +0.93 ps; the
-       sign-off run of the rebuilt start has not run yet
+       +9.72 ps setup and +0.92 ps FF hold against +9.70 and +0.93 ps;
+       ``rebuild-06``: a third final DEF (``9160eb9a...``), read at
+       +11.06 ps and +1.40 ps; no sign-off run of a rebuilt start has ended
+       yet

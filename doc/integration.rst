@@ -266,7 +266,8 @@ Saturation status) and changes nothing else that the chip sees. It was made
 as an ECO on the release 1.0 database (``eco/saturation_status``), so the
 outline, the pins and their order, the placement of every release 1.0 cell,
 the supply grid and the register map stay as they were. The ECO adds 40
-cells and routes 272 nets again (sign-off run ``signoff-11``).
+cells and routes 259 nets again (sign-off run ``signoff-12``; 272 in the
+earlier ``signoff-11``).
 
 For the chip this means:
 
@@ -282,9 +283,10 @@ For the chip this means:
   beside it, so chains 0 to 6 grow to 1,954, 1,954, 1,953, 1,953, 1,954,
   1,953 and 1,955 flip-flops, and chains 7 and 8 keep 1,948 and 1,059. Your
   scan patterns must use the new lengths.
-- Hold inside the block at FF is 0.83 ps in ``signoff-11``, against 0.93 ps
-  in release 1.0, so a chip that times the block flat has 0.1 ps less
-  margin.
+- Hold inside the block at FF is 1.41 ps in ``signoff-12`` (0.83 ps in the
+  earlier ``signoff-11``), against 0.93 ps in release 1.0. The figure
+  follows from the rebuilt release 1.0 database that the ECO starts from, so
+  time the block flat with the margin of the lower one.
 - The figures of release 1.1 come from its own sign-off run, named in the
   README, and differ from those of release 1.0 where the table there says.
 

@@ -552,3 +552,36 @@ that decided something.
      - 167,499
      - 66.45%
      - ``rebuild_05.rst``
+   * - ``rebuild-06``
+     - frozen RTL, flow of ``6ba1f21``
+     - one ``make signoff`` from a fresh clone and an empty build folder; timing ECO ended as ``eco-07``, a third final DEF (``9160eb9a``)
+     - +11.06
+     - 0
+     - +1.40
+     - 0
+     - 0
+     - 
+     - 
+     - ``rebuild_06.rst``
+   * - ``saturation-07``
+     - final database of ``rebuild-06``
+     - the ECO routed with no violation and no pin without access point; route repair had nothing to do
+     - +10.64
+     - 0
+     - +1.41
+     - 0
+     - 0
+     - +40
+     - 
+     - ``rebuild_06.rst``
+   * - ``signoff-12``
+     - final database of ``saturation-07`` (release 1.1)
+     - whole sign-off run of the ECO's configuration with ``--record``: SIGNOFF PASS
+     - +10.6
+     - 0
+     - +1.41
+     - 0
+     - 0
+     - 167,499
+     - 66.45%
+     - ``rebuild_06.rst``

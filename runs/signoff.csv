@@ -23,11 +23,11 @@ erding_sfp-saturation,core_area_um2,35721
 erding_sfp-saturation,die_area_um2,39061.6
 erding_sfp-saturation,excepted_endpoints,8
 erding_sfp-saturation,exceptions,10
-erding_sfp-saturation,hold_slack_ns,0.000832
+erding_sfp-saturation,hold_slack_ns,0.001408
 erding_sfp-saturation,max_delays_ns,2.8125
 erding_sfp-saturation,period_ns,0.9375
 erding_sfp-saturation,power_mw,103.674
-erding_sfp-saturation,setup_slack_ns,0.009114
+erding_sfp-saturation,setup_slack_ns,0.010645
 erding_sfp-saturation,synth_cells,140429
 erding_sfp-saturation,timed_endpoints,70232
-erding_sfp-saturation,wire_length_um,730414
+erding_sfp-saturation,wire_length_um,730380

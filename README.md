@@ -15,7 +15,8 @@ layout.
 ![Routed layout](runs/release_1_1_layout.png)
 
 The picture shows the final database of release 1.1, the saturation status
-ECO of the clean rebuild `rebuild-05` (`route-repair-01`): the eight bank
+ECO of the clean rebuild `rebuild-06` (`saturation-07`; the picture of
+`rebuild-05`'s ECO is the same file byte for byte): the eight bank
 macros (dark) upright on the south edge in four mirrored pairs, flip-flops in
 blue and logic in green. The ECO's 40 cells are too few to see at this scale.
 The outline is fixed at RTL freeze: a die of 395.28 x 98.82 um around a core
@@ -31,7 +32,7 @@ one database differ).
 | Release | Commit | RTL | Sign-off runs | Final DEF (SHA-256) |
 |---|---|---|---|---|
 | 1.0 | `faf37a4` | `rtl/` frozen at `bc1ce06`, flow files of `2718821` | `signoff-09` (recorded), `signoff-10` (release) | `cf1defff768617a03e405b44e04d0c4e6b442a0debb583db4bd8531bc57806a9` |
-| 1.1 | `f5a5ffb` | release 1.0's with `eco/saturation_status/rtl.patch` applied to a copy | `signoff-11` (recorded); the release run is still to run | `bca6e0d87bf3b6e772f4e090d88ff43cf1cb0ae481ad9c9a85ac2b06d2349320` |
+| 1.1 | `RECORD_COMMIT` | release 1.0's with `eco/saturation_status/rtl.patch` applied to a copy | `signoff-12` (recorded, on `rebuild-06`); earlier `signoff-11` on `rebuild-05` (commit `f5a5ffb`, DEF `bca6e0d8...`); the release run is still to run | `cf9e23e9bbf511dde36ddc96640b43572f59c8ac1ede34324979e860ebd1f842` |
 
 Release 1.0 is the block as first signed off. `make signoff` ran from a clean
 checkout with an empty build folder (`rebuild-04`, `runs/rebuild_04.rst`),
@@ -58,24 +59,35 @@ clone, each from the ECO on. The rebuilt
 release 1.0 database is not release 1.0's: its final DEF differs in one
 mirrored cell and some wires (SHA-256 `df7d03bd...`, against `cf1defff...`),
 because the release's timing ECO does not route exactly the same way twice.
-The release 1.0 sign-off run of that rebuild and the release run of release
-1.1 (`--release`) were not run in the session's time.
+The release 1.0 sign-off run of that rebuild was not run.
+
+Then one `make signoff THREADS=14 ECO_SIGNOFF_FLAGS=--record` ran in a fresh
+clone of `6ba1f21` with an empty build folder, with nothing mended or
+restarted (`rebuild-06`, `runs/rebuild_06.rst`). It rebuilt release 1.0 into
+a third final database (DEF `9160eb9a...`, its timing ECO ending as `eco-07`
+did), the ECO routed with no violation, and the ECO's sign-off run
+`signoff-12`, with `--record`, ended SIGNOFF PASS with 29 passed; its
+figures replace `signoff-11`'s in `runs/signoff.csv`, and release 1.1 is now
+this database. The release 1.0 sign-off run of that rebuild (`signoff-13`)
+was still running when the record was committed, and the release run of
+release 1.1 (`--release`) has not run.
 
 ## Targets and results
 
 The release 1.0 figures come from `signoff-09` on `rebuild-04`, and the release
-1.1 figures from `signoff-11` on the ECO of `rebuild-05`, with the project's
-checks that `make signoff` runs after each.
+1.1 figures from `signoff-12` on the ECO of `rebuild-06`, with the project's
+checks that `make signoff` runs after each (the view check from
+`signoff-11` on the ECO of `rebuild-05`, where marked).
 
 | Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Setup, 937.5 ps, 5% OCV, 28 ps uncertainty, both modes, SS, TT and FF | WNS >= 0 | +9.7 ps at SS, +171.7 ps at TT, +246.9 ps at FF | +9.1 ps at SS, +171.8 ps at TT, +244.5 ps at FF |
-| Hold, both modes, SS, TT and FF | >= 0 | +0.93 ps at FF, +9.3 ps at TT, +15.4 ps at SS | +0.83 ps at FF, +9.3 ps at TT, +15.4 ps at SS |
+| Setup, 937.5 ps, 5% OCV, 28 ps uncertainty, both modes, SS, TT and FF | WNS >= 0 | +9.7 ps at SS, +171.7 ps at TT, +246.9 ps at FF | +10.6 ps at SS, +170.4 ps at TT, +246.8 ps at FF |
+| Hold, both modes, SS, TT and FF | >= 0 | +0.93 ps at FF, +9.3 ps at TT, +15.4 ps at SS | +1.41 ps at FF, +9.9 ps at TT, +15.8 ps at SS |
 | Input and output budgets: voxel, window, AXI4-Lite | 375, 420, 1,030 ps | constrained as specified (`sdc` and `constrained` pass); output setup +116.8 ps and output hold +11.3 ps at worst | constrained as specified (`sdc` and `constrained` pass) |
-| Port registers within 5% of the period of their clock's mean | 46.9 ps | core_clk 28.5 ps at SS, cfg_clk 7.5 ps | core_clk 28.5 ps at SS |
+| Port registers within 5% of the period of their clock's mean | 46.9 ps | core_clk 28.5 ps at SS, cfg_clk 7.5 ps | core_clk 28.2 ps at SS |
 | Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 289 ps against 320 ps | met (`electrical` passes) |
-| Clock-pin slew at TT | <= 60 ps | 43.8 ps | 43.8 ps |
-| Clock spread at SS, macro taps 10 to 40 ps ahead of their slice registers | 120 ps, 10 to 40 ps | spread 112.7 ps at SS, 86.6 ps at FF; taps 16.5 to 31.4 ps at SS, 11.3 to 24.6 ps at FF | spread 112.5 ps at SS, 86.5 ps at FF; taps 16.5 to 31.3 ps at SS, 11.3 to 24.6 ps at FF |
+| Clock-pin slew at TT | <= 60 ps | 43.8 ps | 43.6 ps |
+| Clock spread at SS, macro taps 10 to 40 ps ahead of their slice registers | 120 ps, 10 to 40 ps | spread 112.7 ps at SS, 86.6 ps at FF; taps 16.5 to 31.4 ps at SS, 11.3 to 24.6 ps at FF | spread 113.2 ps at SS, 86.9 ps at FF; taps 16.2 to 31.4 ps at SS, 11.2 to 24.7 ps at FF |
 | SLVT share | <= 25% of cells | 4.09% (6,843 cells) | 4.09% (6,843 cells) |
 | Static IR drop per rail at SS | <= 3% | 2.13% (13.4 mV) on VSS, 1.84% on VDD, at 103.7 mW, fed at the M8 crossings | 2.13% (13.4 mV) at worst, at 103.7 mW |
 | Slice registers in their slices, routed | all | passed | passed |
@@ -86,8 +98,8 @@ checks that `make signoff` runs after each.
 | Testbench on RTL and netlists | all runs pass | 16 of 16 bench items, gate level 24 of 24 | 16 of 16 bench items (with the status scenarios), gate level 24 of 24 |
 | Line and branch coverage | >= 90% | 99.61% and 98.88% | 99.81% and 99.18% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 in control | 26 of 30 (86.7%), 18 of 20 in control |
-| ECO cells (release 1.1 goals) | at most 100 added, none moved or removed | | 40 added, 0 moved, 0 removed, 0 resized; 272 nets rerouted |
-| Timing models against the block | within 10 ps | input setup and hold equal, clock to output 0.3 to 0.5 ps under the block, at SS and FF (`make check-views` on `rebuild-04`) | input setup and hold equal, clock to output 0.3 to 0.6 ps under the block, at SS and FF; LEF equal to release 1.0's (`make check-views` on the ECO of `rebuild-05`) |
+| ECO cells (release 1.1 goals) | at most 100 added, none moved or removed | | 40 added, 0 moved, 0 removed, 0 resized; 259 nets rerouted (272 in `signoff-11`) |
+| Timing models against the block | within 10 ps | input setup and hold equal, clock to output 0.3 to 0.5 ps under the block, at SS and FF (`make check-views` on `rebuild-04`) | input setup and hold equal, clock to output 0.3 to 0.6 ps under the block, at SS and FF; LEF equal to release 1.0's (`make check-views` on the ECO of `rebuild-05`; not run on `rebuild-06`'s) |
 
 The runs are in `runs/README.rst`. `runs/rebuild_04.rst` and
 `runs/signoff_09.rst` describe release 1.0's rebuild and sign-off runs, and
@@ -158,9 +170,10 @@ status cases, and the twelve bench runs with the status scenarios (every run
 passes on the patched RTL, and 11 of the 12 fail on release 1.0's RTL); line
 and branch coverage and mutants on the patched design; the ECO script on the
 release 1.0 database with its net finder and route repair; the ECO's sign-off
-configuration with its frozen table and goals, and its whole sign-off run
-`signoff-11`, SIGNOFF PASS, with every project check on the ECO's database
-passing; the hand-off views of the ECO's database (`make check-views`
+configuration with its frozen table and goals, and its whole sign-off runs,
+`signoff-11` on `rebuild-05` and `signoff-12` on `rebuild-06` (one `make
+signoff` from a fresh clone and an empty build folder), each SIGNOFF PASS
+with every project check on the ECO's database passing; the hand-off views of the ECO's database (`make check-views`
 passed, and the LEF equals release 1.0's by `diff`); and CI on the patched
 copy (`ci: 14 passed, 0 failed` at commit `5267bea`, in 11 minutes).
 
@@ -169,22 +182,30 @@ Open, and weaknesses:
 - The release run of release 1.1 (`signoff run
   signoff/erding_sfp_saturation.toml --release`) has not run, so release 1.1
   is recorded but not released.
-- `make signoff` in `rebuild-05` did not reach its release 1.0 sign-off run,
-  which was stopped as it began for lack of time. The rebuilt start is
-  therefore not signed off, and its figures against `signoff-09` are the
-  flow's own (+9.72 ps setup and +0.92 ps FF hold, against +9.70 and +0.93).
+- No release 1.0 sign-off run of a rebuilt start has ended in a record: it
+  was stopped as it began in `rebuild-05`, and was still running in
+  `rebuild-06` when this was committed. The rebuilt start's figures against
+  `signoff-09` are the flow's own (`rebuild-06`: +11.06 ps setup and
+  +1.40 ps FF hold, against +9.70 and +0.93).
 - The rebuilt release 1.0 database is not release 1.0's (final DEF
-  `df7d03bd...` against `cf1defff...`), so release 1.1 is an ECO on a
-  database that differs from the shipped one in one mirrored cell and some
-  wires.
-- The ECO's router stopped on a pin without access point in the clean
-  rebuild, and its second attempt left 27 violations, which the route repair
-  stage cleared. The script routes again after such a stop by reading the
+  `9160eb9a...` in `rebuild-06` and `df7d03bd...` in `rebuild-05`, against
+  `cf1defff...`), so release 1.1 is an ECO on a database that differs from
+  the shipped one in the timing ECO's routing.
+- The ECO's router stopped on a pin without access point in `rebuild-05`,
+  and its second attempt left 27 violations, which the route repair stage
+  cleared; in `rebuild-06` it routed clean at the first attempt. The script routes again after such a stop by reading the
   pin from its own log.
 - The ECO routes 297 nets again by its own count (272 by sign-off's), more
   than the 117 whose pins changed, because it also strips the nets of the 64
   start cells beside the new cells and of the pin without access point.
-- Hold at FF is met by 0.83 ps, 0.1 ps less than in release 1.0.
+- Hold at FF is met by 1.41 ps in `signoff-12` (0.83 ps in `signoff-11`).
+  These figures follow from the database that the release 1.0 flow
+  rebuilds: its timing ECO's detailed routing has given three different
+  final databases in four clean rebuilds (`runs/rebuild_06.rst`).
+- `make check-views` and `make bank-report` were not run on `rebuild-06`'s
+  ECO; the view check and each bank's loop endpoints stand on `rebuild-05`'s
+  (`signoff-11`). The ECO's own report on `rebuild-06`, on the flow's
+  extraction, lists every bank's endpoints at 13.5 ps or more at SS.
 - The ECO's nets are found by random simulation of the release netlist;
   sign-off's equivalence check is what proves the result.
 - Five delay cells were added before routing on placement estimates, with a
@@ -236,7 +257,9 @@ an empty folder to the views took 90 minutes, the sign-off run 40 minutes and
 the checks after it 6 minutes. For release 1.1, `make signoff THREADS=14
 ECO_SIGNOFF_FLAGS=--record` records the ECO's run and not release 1.0's; in
 `rebuild-05` the ECO took 27 minutes, its route repair 12, its final database
-and views 10, and its sign-off run 40. `.ci/run`, with an empty
+and views 10, and its sign-off run 40. On the slower machine of `rebuild-06`
+the whole `make signoff` took 2 h 50 min to release 1.0's views, 1 h 4 min for
+the ECO through its views and 94 min for the ECO's sign-off run. `.ci/run`, with an empty
 `HOME` in a fresh clone of commit `5267bea`, ran `make ci THREADS=8` in 11
 minutes on an otherwise idle machine and ended `ci: 14 passed, 0 failed`.
 
