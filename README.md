@@ -32,7 +32,7 @@ one database differ).
 | Release | Commit | RTL | Sign-off runs | Final DEF (SHA-256) |
 |---|---|---|---|---|
 | 1.0 | `faf37a4` | `rtl/` frozen at `bc1ce06`, flow files of `2718821` | `signoff-09` (recorded), `signoff-10` (release) | `cf1defff768617a03e405b44e04d0c4e6b442a0debb583db4bd8531bc57806a9` |
-| 1.1 | `RECORD_COMMIT` | release 1.0's with `eco/saturation_status/rtl.patch` applied to a copy | `signoff-12` (recorded, on `rebuild-06`); earlier `signoff-11` on `rebuild-05` (commit `f5a5ffb`, DEF `bca6e0d8...`); the release run is still to run | `cf9e23e9bbf511dde36ddc96640b43572f59c8ac1ede34324979e860ebd1f842` |
+| 1.1 | `6716542` | release 1.0's with `eco/saturation_status/rtl.patch` applied to a copy | `signoff-12` (recorded, on `rebuild-06`); earlier `signoff-11` on `rebuild-05` (commit `f5a5ffb`, DEF `bca6e0d8...`); the release run is still to run | `cf9e23e9bbf511dde36ddc96640b43572f59c8ac1ede34324979e860ebd1f842` |
 
 Release 1.0 is the block as first signed off. `make signoff` ran from a clean
 checkout with an empty build folder (`rebuild-04`, `runs/rebuild_04.rst`),
