@@ -341,9 +341,11 @@ reading gave four findings (E1 to E4), and each changed the plan.
        so each bank's gate is one AOI211 on both halves, the update valid's
        inverse and the reset. Every bank's loop setup at SS is part of the
        acceptance.
-     - ``signoff-11`` (setup +9.1 ps at SS), ``signoff-12`` (+10.6 ps) and ``make bank-report``: each
-       bank's accumulator and write data endpoints at SS against release
-       1.0, none below 12.5 ps
+     - ``signoff-11`` (setup +9.1 ps at SS), ``signoff-12`` (+10.6 ps),
+       ``signoff-14`` (+10.7 ps) and ``make bank-report``: each bank's
+       accumulator and write data endpoints at SS against release 1.0 and
+       against the ECO's start, none below 12.5 ps (``rebuild-05``) and
+       13.4 ps (``rebuild-07``)
    * - E3
      - Copying the changed cones breaks the frozen layout
      - Copying the changed registers' fan-in cones from the resynthesized
@@ -368,5 +370,7 @@ reading gave four findings (E1 to E4), and each changed the plan.
        1.0's (one mirrored cell and some wires), and the ECO read it at
        +9.72 ps setup and +0.92 ps FF hold against +9.70 and +0.93 ps;
        ``rebuild-06``: a third final DEF (``9160eb9a...``), read at
-       +11.06 ps and +1.40 ps; no sign-off run of a rebuilt start has ended
-       yet
+       +11.06 ps and +1.40 ps; ``rebuild-07``: a fourth final DEF
+       (``82d23058...``), whose sign-off run ``signoff-15`` passed with its
+       record check against ``signoff-09`` (setup +11.0 ps, FF hold
+       +1.40 ps)

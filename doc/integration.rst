@@ -266,16 +266,17 @@ Saturation status) and changes nothing else that the chip sees. It was made
 as an ECO on the release 1.0 database (``eco/saturation_status``), so the
 outline, the pins and their order, the placement of every release 1.0 cell,
 the supply grid and the register map stay as they were. The ECO adds 40
-cells and routes 259 nets again (sign-off run ``signoff-12``; 272 in the
-earlier ``signoff-11``).
+cells and routes 258 nets again (sign-off run ``signoff-14``; 259 in
+``signoff-12`` and 272 in ``signoff-11``).
 
 For the chip this means:
 
 - A chip built on the release 1.0 views can take the release 1.1 views in
-  their place. The LEF equals release 1.0's (compared by ``diff``), and the
-  timing models passed ``make check-views`` on the ECO's database of the
-  clean rebuild ``rebuild-05``, within 0.6 ps of the block at SS and FF
-  (section Hand-off views).
+  their place. The LEF equals release 1.0's (compared by ``diff`` on the
+  ECO of the clean rebuild ``rebuild-05``) and that of its start (on
+  ``rebuild-07``), and the timing models passed ``make check-views`` on the
+  ECO's database of ``rebuild-07``, within 0.5 ps of the block at SS and FF
+  (0.6 ps on ``rebuild-05``'s; section Hand-off views).
 - Software reads ``SATURATED`` by the sequence ``VIEW_COUNT``, ``STATUS``,
   ``VIEW_COUNT``. A driver written for release 1.0 sees bit 7 set after a
   view that clipped, so it must not expect that bit to read 0.
@@ -283,8 +284,9 @@ For the chip this means:
   beside it, so chains 0 to 6 grow to 1,954, 1,954, 1,953, 1,953, 1,954,
   1,953 and 1,955 flip-flops, and chains 7 and 8 keep 1,948 and 1,059. Your
   scan patterns must use the new lengths.
-- Hold inside the block at FF is 1.41 ps in ``signoff-12`` (0.83 ps in the
-  earlier ``signoff-11``), against 0.93 ps in release 1.0. The figure
+- Hold inside the block at FF is 1.41 ps in ``signoff-14`` and
+  ``signoff-12`` (0.83 ps in the earlier ``signoff-11``), against 0.93 ps in
+  release 1.0. The figure
   follows from the rebuilt release 1.0 database that the ECO starts from, so
   time the block flat with the margin of the lower one.
 - The figures of release 1.1 come from its own sign-off run, named in the

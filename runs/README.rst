@@ -585,3 +585,58 @@ that decided something.
      - 167,499
      - 66.45%
      - ``rebuild_06.rst``
+   * - ``signoff-13``
+     - final database of ``rebuild-06``
+     - release 1.0's whole sign-off run in ``rebuild-06``'s ``make signoff``; the session ended before it did, no verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``rebuild_06.rst``
+   * - ``rebuild-07``
+     - frozen RTL, flow of ``9cacaea``
+     - one ``make signoff`` from a fresh clone and an empty build folder; routed database equal to ``rebuild-06``'s, timing ECO's not, a fourth final DEF (``82d23058``)
+     - +11.02
+     - 0
+     - +1.40
+     - 0
+     - 0
+     - 
+     - 
+     - ``rebuild_07.rst``
+   * - ``saturation-08``
+     - final database of ``rebuild-07``
+     - the ECO routed with no violation and no pin without access point; route repair had nothing to do
+     - +10.72
+     - 0
+     - +1.41
+     - 0
+     - 0
+     - +40
+     - 
+     - ``rebuild_07.rst``
+   * - ``signoff-14``
+     - final database of ``saturation-08`` (release 1.1)
+     - whole sign-off run of the ECO's configuration with ``--record``: SIGNOFF PASS, every project check passed
+     - +10.7
+     - 0
+     - +1.41
+     - 0
+     - 0
+     - 167,499
+     - 66.45%
+     - ``rebuild_07.rst``
+   * - ``signoff-15``
+     - final database of ``rebuild-07`` (rebuilt release 1.0)
+     - release 1.0's whole sign-off run in ``make signoff``: SIGNOFF PASS, record check 18 of 18 against ``signoff-09``, every project check passed
+     - +11.0
+     - 0
+     - +1.40
+     - 0
+     - 0
+     - 167,459
+     - 66.43%
+     - ``rebuild_07.rst``

@@ -27,7 +27,7 @@ erding_sfp-saturation,hold_slack_ns,0.001408
 erding_sfp-saturation,max_delays_ns,2.8125
 erding_sfp-saturation,period_ns,0.9375
 erding_sfp-saturation,power_mw,103.674
-erding_sfp-saturation,setup_slack_ns,0.010645
+erding_sfp-saturation,setup_slack_ns,0.010716
 erding_sfp-saturation,synth_cells,140429
 erding_sfp-saturation,timed_endpoints,70232
-erding_sfp-saturation,wire_length_um,730380
+erding_sfp-saturation,wire_length_um,730384

@@ -15,8 +15,8 @@ layout.
 ![Routed layout](runs/release_1_1_layout.png)
 
 The picture shows the final database of release 1.1, the saturation status
-ECO of the clean rebuild `rebuild-06` (`saturation-07`; the picture of
-`rebuild-05`'s ECO is the same file byte for byte): the eight bank
+ECO of the clean rebuild `rebuild-07` (`saturation-08`; the pictures of
+`rebuild-05`'s and `rebuild-06`'s ECOs are the same file byte for byte): the eight bank
 macros (dark) upright on the south edge in four mirrored pairs, flip-flops in
 blue and logic in green. The ECO's 40 cells are too few to see at this scale.
 The outline is fixed at RTL freeze: a die of 395.28 x 98.82 um around a core
@@ -32,7 +32,7 @@ one database differ).
 | Release | Commit | RTL | Sign-off runs | Final DEF (SHA-256) |
 |---|---|---|---|---|
 | 1.0 | `faf37a4` | `rtl/` frozen at `bc1ce06`, flow files of `2718821` | `signoff-09` (recorded), `signoff-10` (release) | `cf1defff768617a03e405b44e04d0c4e6b442a0debb583db4bd8531bc57806a9` |
-| 1.1 | `6716542` | release 1.0's with `eco/saturation_status/rtl.patch` applied to a copy | `signoff-12` (recorded, on `rebuild-06`); earlier `signoff-11` on `rebuild-05` (commit `f5a5ffb`, DEF `bca6e0d8...`); the release run is still to run | `cf9e23e9bbf511dde36ddc96640b43572f59c8ac1ede34324979e860ebd1f842` |
+| 1.1 | the commit that adds `runs/rebuild_07.rst` | release 1.0's with `eco/saturation_status/rtl.patch` applied to a copy | `signoff-14` (recorded, on `rebuild-07`); the release run `signoff-16` had not ended at that commit; earlier `signoff-12` on `rebuild-06` (commit `6716542`, DEF `cf9e23e9...`) and `signoff-11` on `rebuild-05` (commit `f5a5ffb`, DEF `bca6e0d8...`) | `f216add621b6a0446745367faa44648479d96b4c1d70e12811e365fd145a6373` |
 
 Release 1.0 is the block as first signed off. `make signoff` ran from a clean
 checkout with an empty build folder (`rebuild-04`, `runs/rebuild_04.rst`),
@@ -69,25 +69,38 @@ did), the ECO routed with no violation, and the ECO's sign-off run
 `signoff-12`, with `--record`, ended SIGNOFF PASS with 29 passed; its
 figures replace `signoff-11`'s in `runs/signoff.csv`, and release 1.1 is now
 this database. The release 1.0 sign-off run of that rebuild (`signoff-13`)
-was still running when the record was committed, and the release run of
-release 1.1 (`--release`) has not run.
+was still running when the session that ran it ended, and has no verdict.
+
+Then `make signoff THREADS=14 ECO_SIGNOFF_FLAGS=--record` ran in a fresh
+clone of `9cacaea` with an empty build folder (`rebuild-07`,
+`runs/rebuild_07.rst`), once more on a new machine, after a first start with
+`--record --release`, which the sign-off command refuses, was stopped before
+any stage ran again. Every stage through detailed routing wrote the same
+database as in `rebuild-06`; the timing ECO, from the same routed database,
+wrote a fourth final database (DEF `82d23058...`). The ECO routed with no
+violation, and its sign-off run `signoff-14`, with `--record`, ended SIGNOFF
+PASS with every project check passing; then release 1.0's sign-off run on
+the rebuilt start, `signoff-15`, ended SIGNOFF PASS with its record check
+meeting `signoff-09`'s figures, and every project check on it passed, so
+that `make signoff` ended with exit 0. Release 1.1 is now this ECO
+database.
 
 ## Targets and results
 
 The release 1.0 figures come from `signoff-09` on `rebuild-04`, and the release
-1.1 figures from `signoff-12` on the ECO of `rebuild-06`, with the project's
-checks that `make signoff` runs after each (the view check from
-`signoff-11` on the ECO of `rebuild-05`, where marked).
+1.1 figures from `signoff-14` on the ECO of `rebuild-07`, with the project's
+checks that `make signoff` runs after each and the view check on the same
+database.
 
 | Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Setup, 937.5 ps, 5% OCV, 28 ps uncertainty, both modes, SS, TT and FF | WNS >= 0 | +9.7 ps at SS, +171.7 ps at TT, +246.9 ps at FF | +10.6 ps at SS, +170.4 ps at TT, +246.8 ps at FF |
+| Setup, 937.5 ps, 5% OCV, 28 ps uncertainty, both modes, SS, TT and FF | WNS >= 0 | +9.7 ps at SS, +171.7 ps at TT, +246.9 ps at FF | +10.7 ps at SS, +172.2 ps at TT, +246.3 ps at FF |
 | Hold, both modes, SS, TT and FF | >= 0 | +0.93 ps at FF, +9.3 ps at TT, +15.4 ps at SS | +1.41 ps at FF, +9.9 ps at TT, +15.8 ps at SS |
 | Input and output budgets: voxel, window, AXI4-Lite | 375, 420, 1,030 ps | constrained as specified (`sdc` and `constrained` pass); output setup +116.8 ps and output hold +11.3 ps at worst | constrained as specified (`sdc` and `constrained` pass) |
 | Port registers within 5% of the period of their clock's mean | 46.9 ps | core_clk 28.5 ps at SS, cfg_clk 7.5 ps | core_clk 28.2 ps at SS |
 | Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 289 ps against 320 ps | met (`electrical` passes) |
 | Clock-pin slew at TT | <= 60 ps | 43.8 ps | 43.6 ps |
-| Clock spread at SS, macro taps 10 to 40 ps ahead of their slice registers | 120 ps, 10 to 40 ps | spread 112.7 ps at SS, 86.6 ps at FF; taps 16.5 to 31.4 ps at SS, 11.3 to 24.6 ps at FF | spread 113.2 ps at SS, 86.9 ps at FF; taps 16.2 to 31.4 ps at SS, 11.2 to 24.7 ps at FF |
+| Clock spread at SS, macro taps 10 to 40 ps ahead of their slice registers | 120 ps, 10 to 40 ps | spread 112.7 ps at SS, 86.6 ps at FF; taps 16.5 to 31.4 ps at SS, 11.3 to 24.6 ps at FF | spread 113.1 ps at SS, 86.9 ps at FF; taps 16.2 to 31.4 ps at SS, 11.2 to 24.7 ps at FF |
 | SLVT share | <= 25% of cells | 4.09% (6,843 cells) | 4.09% (6,843 cells) |
 | Static IR drop per rail at SS | <= 3% | 2.13% (13.4 mV) on VSS, 1.84% on VDD, at 103.7 mW, fed at the M8 crossings | 2.13% (13.4 mV) at worst, at 103.7 mW |
 | Slice registers in their slices, routed | all | passed | passed |
@@ -98,12 +111,13 @@ checks that `make signoff` runs after each (the view check from
 | Testbench on RTL and netlists | all runs pass | 16 of 16 bench items, gate level 24 of 24 | 16 of 16 bench items (with the status scenarios), gate level 24 of 24 |
 | Line and branch coverage | >= 90% | 99.61% and 98.88% | 99.81% and 99.18% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 in control | 26 of 30 (86.7%), 18 of 20 in control |
-| ECO cells (release 1.1 goals) | at most 100 added, none moved or removed | | 40 added, 0 moved, 0 removed, 0 resized; 259 nets rerouted (272 in `signoff-11`) |
-| Timing models against the block | within 10 ps | input setup and hold equal, clock to output 0.3 to 0.5 ps under the block, at SS and FF (`make check-views` on `rebuild-04`) | input setup and hold equal, clock to output 0.3 to 0.6 ps under the block, at SS and FF; LEF equal to release 1.0's (`make check-views` on the ECO of `rebuild-05`; not run on `rebuild-06`'s) |
+| ECO cells (release 1.1 goals) | at most 100 added, none moved or removed | | 40 added, 0 moved, 0 removed, 0 resized; 258 nets rerouted (259 in `signoff-12`, 272 in `signoff-11`) |
+| Timing models against the block | within 10 ps | input setup and hold equal, clock to output 0.3 to 0.5 ps under the block, at SS and FF (`make check-views` on `rebuild-04`) | input setup and hold equal, clock to output 0.2 to 0.5 ps under the block, at SS and FF; LEF equal to its start's (`make check-views` on the ECO of `rebuild-07`) |
 
 The runs are in `runs/README.rst`. `runs/rebuild_04.rst` and
 `runs/signoff_09.rst` describe release 1.0's rebuild and sign-off runs, and
-`runs/rebuild_05.rst` release 1.1's.
+`runs/rebuild_05.rst`, `runs/rebuild_06.rst` and `runs/rebuild_07.rst`
+release 1.1's.
 
 ## What is closed and what is open
 
@@ -131,7 +145,11 @@ mended:
   because it mirrors cells to shorten wires.
 - The ECO's detailed routing at 14 threads does not repeat exactly: on the
   same database and scripts, `eco-07` ended at -0.05 ps setup and +1.4 ps FF
-  hold, and `eco-08` at -0.54 ps and +0.93 ps, with the same edits.
+  hold, and `eco-08` at -0.54 ps and +0.93 ps, with the same edits. In
+  `rebuild-06` and `rebuild-07` the routed database that the timing ECO
+  reads was the same file, and the ECO wrote two different databases from
+  it; which of its steps does not repeat has not been found
+  (`runs/rebuild_07.rst`).
 - Setup repair after routing sizes and swaps Vt only.
 - The clock spread step of the Vt trim bounds the macro taps with both
   corners loaded, where the late leads read up to 44 ps while the clock
@@ -171,41 +189,47 @@ passes on the patched RTL, and 11 of the 12 fail on release 1.0's RTL); line
 and branch coverage and mutants on the patched design; the ECO script on the
 release 1.0 database with its net finder and route repair; the ECO's sign-off
 configuration with its frozen table and goals, and its whole sign-off runs,
-`signoff-11` on `rebuild-05` and `signoff-12` on `rebuild-06` (one `make
-signoff` from a fresh clone and an empty build folder), each SIGNOFF PASS
-with every project check on the ECO's database passing; the hand-off views of the ECO's database (`make check-views`
-passed, and the LEF equals release 1.0's by `diff`); and CI on the patched
-copy (`ci: 14 passed, 0 failed` at commit `5267bea`, in 11 minutes).
+`signoff-11` on `rebuild-05`, `signoff-12` on `rebuild-06` and `signoff-14`
+on `rebuild-07` (each of the last two one `make signoff` from a fresh clone
+and an empty build folder), each SIGNOFF PASS with every project check on
+the ECO's database passing; release 1.0's sign-off run on the rebuilt
+start of `rebuild-07` (`signoff-15`, SIGNOFF PASS, record check met against
+`signoff-09`), so that one `make signoff` from a clean checkout passed for
+both releases; the hand-off views of the ECO's
+database (`make check-views` passed on `rebuild-07`'s, and the LEF equals
+its start's by `diff`), and each bank's loop endpoints against its start
+and release 1.0 (`make bank-report`); and CI on the patched copy
+(`ci: 14 passed, 0 failed` at commit `5267bea`, in 11 minutes; `.ci/run`
+passed again at `9cacaea`, in 28 minutes).
 
 Open, and weaknesses:
 
 - The release run of release 1.1 (`signoff run
-  signoff/erding_sfp_saturation.toml --release`) has not run, so release 1.1
-  is recorded but not released.
-- No release 1.0 sign-off run of a rebuilt start has ended in a record: it
-  was stopped as it began in `rebuild-05`, and was still running in
-  `rebuild-06` when this was committed. The rebuilt start's figures against
-  `signoff-09` are the flow's own (`rebuild-06`: +11.06 ps setup and
-  +1.40 ps FF hold, against +9.70 and +0.93).
-- The rebuilt release 1.0 database is not release 1.0's (final DEF
-  `9160eb9a...` in `rebuild-06` and `df7d03bd...` in `rebuild-05`, against
-  `cf1defff...`), so release 1.1 is an ECO on a database that differs from
-  the shipped one in the timing ECO's routing.
+  signoff/erding_sfp_saturation.toml --release`, `signoff-16`) had not
+  ended when this was committed, so release 1.1 is recorded but not
+  released.
+- The rebuilt release 1.0 database is not release 1.0's: of four clean
+  rebuilds after release 1.0's, one (of `d9d99fe`) repeated its final DEF
+  `cf1defff...` and three gave one each of their own (`df7d03bd...` in
+  `rebuild-05`, `9160eb9a...` in `rebuild-06`, `82d23058...` in
+  `rebuild-07`), so release 1.1 is an ECO on a database that
+  differs from the shipped one in the timing ECO's placement and routing. In
+  `rebuild-07` the routed database repeated `rebuild-06`'s byte for byte,
+  and the timing ECO stage wrote a different database from it
+  (`runs/rebuild_07.rst`). The ECOs on the rebuilt starts of `rebuild-05`
+  to `-07` passed sign-off, and so did the one rebuilt start whose sign-off
+  run ended (`signoff-15`).
 - The ECO's router stopped on a pin without access point in `rebuild-05`,
   and its second attempt left 27 violations, which the route repair stage
-  cleared; in `rebuild-06` it routed clean at the first attempt. The script routes again after such a stop by reading the
-  pin from its own log.
-- The ECO routes 297 nets again by its own count (272 by sign-off's), more
-  than the 117 whose pins changed, because it also strips the nets of the 64
-  start cells beside the new cells and of the pin without access point.
-- Hold at FF is met by 1.41 ps in `signoff-12` (0.83 ps in `signoff-11`).
-  These figures follow from the database that the release 1.0 flow
-  rebuilds: its timing ECO's detailed routing has given three different
-  final databases in four clean rebuilds (`runs/rebuild_06.rst`).
-- `make check-views` and `make bank-report` were not run on `rebuild-06`'s
-  ECO; the view check and each bank's loop endpoints stand on `rebuild-05`'s
-  (`signoff-11`). The ECO's own report on `rebuild-06`, on the flow's
-  extraction, lists every bank's endpoints at 13.5 ps or more at SS.
+  cleared; in `rebuild-06` and `rebuild-07` it routed clean at the first
+  attempt. The script routes again after such a stop by reading the pin from
+  its own log.
+- The ECO routes 292 nets again by its own count (258 by sign-off's in
+  `signoff-14`), more than the 117 whose pins changed, because it also strips
+  the nets of the 64 start cells beside the new cells.
+- Hold at FF is met by 1.41 ps in `signoff-14` and `signoff-12` (0.83 ps in
+  `signoff-11`). These figures follow from the database that the release 1.0
+  flow rebuilds.
 - The ECO's nets are found by random simulation of the release netlist;
   sign-off's equivalence check is what proves the result.
 - Five delay cells were added before routing on placement estimates, with a
@@ -255,11 +279,15 @@ same thread count, and the ECO's detailed routing not exactly even then;
 `SIGNOFF_JOBS` sets the sign-off run's jobs, 4 by default). Its stages from
 an empty folder to the views took 90 minutes, the sign-off run 40 minutes and
 the checks after it 6 minutes. For release 1.1, `make signoff THREADS=14
-ECO_SIGNOFF_FLAGS=--record` records the ECO's run and not release 1.0's; in
+ECO_SIGNOFF_FLAGS=--record` records the ECO's run and not release 1.0's (the
+sign-off command refuses `--record` and `--release` together, so the release
+run is a run of its own after the record); in
 `rebuild-05` the ECO took 27 minutes, its route repair 12, its final database
 and views 10, and its sign-off run 40. On the slower machine of `rebuild-06`
 the whole `make signoff` took 2 h 50 min to release 1.0's views, 1 h 4 min for
-the ECO through its views and 94 min for the ECO's sign-off run. `.ci/run`, with an empty
+the ECO through its views and 94 min for the ECO's sign-off run; on the
+machine of `rebuild-07` the same took 1 h 45 min, 33 min and 49 min, and
+release 1.0's sign-off run 45 min, 4 h 12 min in all. `.ci/run`, with an empty
 `HOME` in a fresh clone of commit `5267bea`, ran `make ci THREADS=8` in 11
 minutes on an otherwise idle machine and ended `ci: 14 passed, 0 failed`.
 
