@@ -640,3 +640,14 @@ that decided something.
      - 167,459
      - 66.43%
      - ``rebuild_07.rst``
+   * - ``signoff-16``
+     - final database of ``saturation-08`` (release 1.1)
+     - release run of the ECO's configuration with ``--release`` at ``79151c9``: SIGNOFF PASS, record met
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``rebuild_07.rst``

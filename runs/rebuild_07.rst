@@ -234,3 +234,16 @@ The two databases hold the same cells; they differ where the timing ECO's
 placement and routing differ, by 1.3 ps of setup and 0.47 ps of FF hold, in
 the safe direction here. Finding E4 of the design review asks for this
 comparison; the final DEFs differ (see above).
+
+Release run ``signoff-16``
+--------------------------
+
+Once the record was committed (``79151c9``), the clone was brought to that
+commit, which changes no input of any stage, and ``signoff run
+signoff/erding_sfp_saturation.toml -D build=build/erding_sfp_saturation -D
+start=build/erding_sfp --out build/signoff/release_1_1 -j 4 --release`` ran
+on the same databases. It took 50 minutes and ended ``SIGNOFF PASS
+erding_sfp-saturation: 30 passed; not applicable: antenna, rebuilt, levels,
+faults``, its record check passing 18 of 18 against ``signoff-14``'s row
+(``signoff_16/signoff_log.txt``). ``signoff/pending`` lists nothing, so
+nothing was open under the release bars.

@@ -32,7 +32,7 @@ one database differ).
 | Release | Commit | RTL | Sign-off runs | Final DEF (SHA-256) |
 |---|---|---|---|---|
 | 1.0 | `faf37a4` | `rtl/` frozen at `bc1ce06`, flow files of `2718821` | `signoff-09` (recorded), `signoff-10` (release) | `cf1defff768617a03e405b44e04d0c4e6b442a0debb583db4bd8531bc57806a9` |
-| 1.1 | the commit that adds `runs/rebuild_07.rst` | release 1.0's with `eco/saturation_status/rtl.patch` applied to a copy | `signoff-14` (recorded, on `rebuild-07`); the release run `signoff-16` had not ended at that commit; earlier `signoff-12` on `rebuild-06` (commit `6716542`, DEF `cf9e23e9...`) and `signoff-11` on `rebuild-05` (commit `f5a5ffb`, DEF `bca6e0d8...`) | `f216add621b6a0446745367faa44648479d96b4c1d70e12811e365fd145a6373` |
+| 1.1 | `79151c9` | release 1.0's with `eco/saturation_status/rtl.patch` applied to a copy | `signoff-14` (recorded, on `rebuild-07`), `signoff-16` (release); earlier `signoff-12` on `rebuild-06` (commit `6716542`, DEF `cf9e23e9...`) and `signoff-11` on `rebuild-05` (commit `f5a5ffb`, DEF `bca6e0d8...`) | `f216add621b6a0446745367faa44648479d96b4c1d70e12811e365fd145a6373` |
 
 Release 1.0 is the block as first signed off. `make signoff` ran from a clean
 checkout with an empty build folder (`rebuild-04`, `runs/rebuild_04.rst`),
@@ -83,7 +83,11 @@ PASS with every project check passing; then release 1.0's sign-off run on
 the rebuilt start, `signoff-15`, ended SIGNOFF PASS with its record check
 meeting `signoff-09`'s figures, and every project check on it passed, so
 that `make signoff` ended with exit 0. Release 1.1 is now this ECO
-database.
+database. Its release run `signoff-16`, `signoff run
+signoff/erding_sfp_saturation.toml --release` at commit `79151c9` on the same
+databases, ended SIGNOFF PASS with 30 checks passed, the record among them
+(18 of 18 against `signoff-14`'s row), and antenna, rebuilt, levels and faults
+not applicable.
 
 ## Targets and results
 
@@ -195,7 +199,8 @@ and an empty build folder), each SIGNOFF PASS with every project check on
 the ECO's database passing; release 1.0's sign-off run on the rebuilt
 start of `rebuild-07` (`signoff-15`, SIGNOFF PASS, record check met against
 `signoff-09`), so that one `make signoff` from a clean checkout passed for
-both releases; the hand-off views of the ECO's
+both releases; the release run `signoff-16` (SIGNOFF PASS at `79151c9`);
+the hand-off views of the ECO's
 database (`make check-views` passed on `rebuild-07`'s, and the LEF equals
 its start's by `diff`), and each bank's loop endpoints against its start
 and release 1.0 (`make bank-report`); and CI on the patched copy
@@ -204,10 +209,6 @@ passed again at `9cacaea`, in 28 minutes).
 
 Open, and weaknesses:
 
-- The release run of release 1.1 (`signoff run
-  signoff/erding_sfp_saturation.toml --release`, `signoff-16`) had not
-  ended when this was committed, so release 1.1 is recorded but not
-  released.
 - The rebuilt release 1.0 database is not release 1.0's: of four clean
   rebuilds after release 1.0's, one (of `d9d99fe`) repeated its final DEF
   `cf1defff...` and three gave one each of their own (`df7d03bd...` in
