@@ -296,11 +296,13 @@ Basis of the figures
 --------------------
 
 The block's figures come from its sign-off record, and each figure quoted in
-these notes names the run it comes from. The latest whole sign-off run,
-``signoff-09``, ran on the final database of the clean rebuild ``rebuild-04``
-and ended SIGNOFF PASS, and the project's own checks on that database passed
-after it. The release run ``signoff-10`` on the same database is recorded in
-the README.
+these notes names the run it comes from. Release 1.0's recorded sign-off
+run, ``signoff-09``, ran on the final database of the clean rebuild
+``rebuild-04`` and ended SIGNOFF PASS, and the project's own checks on that
+database passed after it. The release run ``signoff-10`` on the same database
+is recorded in the README. Release 1.1's figures come from ``signoff-14`` and
+its release run ``signoff-16`` on the ECO of the clean rebuild ``rebuild-07``
+(section Release 1.1).
 
 .. list-table::
    :header-rows: 1
