@@ -205,7 +205,8 @@ database (`make check-views` passed on `rebuild-07`'s, and the LEF equals
 its start's by `diff`), and each bank's loop endpoints against its start
 and release 1.0 (`make bank-report`); and CI on the patched copy
 (`ci: 14 passed, 0 failed` at commit `5267bea`, in 11 minutes; `.ci/run`
-passed again at `9cacaea`, in 28 minutes).
+passed again at `9cacaea`, in 28 minutes, and at `b13c1e7`, in a fresh clone
+with an empty `HOME`, `ci: 14 passed, 0 failed` in 14 minutes).
 
 Open, and weaknesses:
 
