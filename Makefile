@@ -23,7 +23,7 @@ SIGNOFF_FLAGS ?=
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 
 .PHONY: synth floorplan scan slices global-place place check-global-place check-floorplan early clean FORCE
-.PHONY: cts global-route route eco vt-trim final views gds lef liberty netlist spef sdc
+.PHONY: cts global-route clock-route route eco vt-trim final views gds lef liberty netlist spef sdc
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -33,6 +33,7 @@ global-place: $(BUILD_DIR)/5_1_global_place.odb
 place: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place.png
 cts: $(BUILD_DIR)/6_cts.odb $(REPORTS)/6_cts_clocks_slow.txt $(REPORTS)/6_cts_clocks_fast.txt
 global-route: $(BUILD_DIR)/7_1_global_route.odb
+clock-route: $(BUILD_DIR)/7_1_clock_route.odb
 route: $(BUILD_DIR)/7_route.odb
 eco: $(BUILD_DIR)/7_2_eco.odb
 vt-trim: $(BUILD_DIR)/7_3_vt_trim.odb
@@ -110,7 +111,7 @@ $(BUILD_DIR)/5_place.png: $(BUILD_DIR)/5_place.odb flow/layout_image.py
 
 # Clock trees, timing repair and legalization
 $(STAMPS)/cts.sum: $(BUILD_DIR)/5_place.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/5_place.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/clock.tcl)
+	$(call checksum,,$(BUILD_DIR)/5_place.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/clock.tcl flow/scan_reorder.tcl)
 
 $(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts.sum
 	@echo "Clock trees"
@@ -145,9 +146,18 @@ $(BUILD_DIR)/7_1_global_route.odb: $(STAMPS)/global_route.sum
 	@echo "Global routing"
 	$(OPENROAD) flow/global_route.tcl > $(LOGS)/7_1_global_route.log 2>&1 || { tail -20 $(LOGS)/7_1_global_route.log; exit 1; }
 
+# Clock routing, and the trims of macro taps and port-register clock drivers on the routed clock wires
+$(STAMPS)/clock_route.sum: $(BUILD_DIR)/7_1_global_route.odb FORCE
+	$(call checksum,,$(BUILD_DIR)/7_1_global_route.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/clock_route.tcl)
+
+$(BUILD_DIR)/7_1_clock_route.odb: $(STAMPS)/clock_route.sum
+	@echo "Clock routing"
+	$(OPENROAD) flow/clock_route.tcl > $(LOGS)/7_1_clock_route.log 2>&1 || { tail -20 $(LOGS)/7_1_clock_route.log; exit 1; }
+	@grep -E "done in|ahead|after the mean|Trimmed" $(LOGS)/7_1_clock_route.log
+
 # Detailed routing
-$(STAMPS)/route.sum: $(BUILD_DIR)/7_1_global_route.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/7_1_global_route.odb flow/setup.tcl flow/detail_route.tcl)
+$(STAMPS)/route.sum: $(BUILD_DIR)/7_1_clock_route.odb FORCE
+	$(call checksum,,$(BUILD_DIR)/7_1_clock_route.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/detail_route.tcl)
 
 $(BUILD_DIR)/7_route.odb: $(STAMPS)/route.sum
 	@echo "Detailed routing"
@@ -254,6 +264,7 @@ VIEWS_LIBERTY_slow ?= $(VIEWS)/$(DESIGN)_ss.lib
 VIEWS_LIBERTY_fast ?= $(VIEWS)/$(DESIGN)_ff.lib
 VIEWS_STEPS ?= lef block model
 VIEWS_CORNERS ?= slow fast
+LEF_PINS ?= tests/cases/lef_pins/release_1_1.txt
 .PHONY: check-views
 check-views:
 	@mkdir -p $(LOGS) $(VIEWS_CHECK_DIR)
@@ -265,7 +276,16 @@ check-views:
 	  grep -E "^(miss|FAIL|PASS|Port|LEF size|Signal pins|Supply pin|Obstructions|No port|Error|\[ERROR)|: (-?[0-9.]+ ps|no path)| (SS|FF) " $$log; \
 	  tail -1 $$log | grep -q "^\(PASS\|Wrote\)" || status=1; \
 	}; \
-	if [[ " $(VIEWS_STEPS) " == *" lef "* ]]; then session lef lef slow; fi; \
+	if [[ " $(VIEWS_STEPS) " == *" lef "* ]]; then \
+	  session lef lef slow; \
+	  echo "LEF pins against release 1.1's list $(LEF_PINS)"; \
+	  if python3 flow/lef_pins.py $(VIEWS_LEF) > $(VIEWS_CHECK_DIR)/lef_pins.txt \
+	    && diff <(grep -v "^#" $(LEF_PINS)) $(VIEWS_CHECK_DIR)/lef_pins.txt > $(VIEWS_CHECK_DIR)/lef_pins.diff; then \
+	    echo "PASS LEF pins equal release 1.1's ($$(wc -l < $(VIEWS_CHECK_DIR)/lef_pins.txt) lines)"; \
+	  else \
+	    status=1; echo "FAIL LEF pins differ from release 1.1's"; head -5 $(VIEWS_CHECK_DIR)/lef_pins.diff; \
+	  fi; \
+	fi; \
 	for corner in $(VIEWS_CORNERS); do \
 	  case $$corner in slow) liberty=$(VIEWS_LIBERTY_slow);; fast) liberty=$(VIEWS_LIBERTY_fast);; esac; \
 	  if [[ " $(VIEWS_STEPS) " == *" block "* ]]; then session block_$$corner block $$corner; fi; \
@@ -355,7 +375,7 @@ model-check:
 cases-check:
 	rm -rf $(BUILD_DIR)/cases
 	python3 model/generate_cases.py --output $(BUILD_DIR)/cases
-	diff -r -x README.rst -x saturation_status tests/cases $(BUILD_DIR)/cases
+	diff -r -x README.rst tests/cases $(BUILD_DIR)/cases
 
 # Lock, design, bench, coverage and mutants by sign-off
 check-function:
@@ -366,9 +386,7 @@ check-function:
 # The checks of the placed database take it as it is (-o), because sub-makes that checked the
 # stage sums at the same time would race on the same checksum files.
 CI_DIR = $(LOGS)/ci
-CI_STEPS := model cases function four-state global-place gate floorplan slvt scan-shift early \
-  eco-source eco-cases eco-function eco-four-state
-CI_ECO_SOURCE = -o $(ECO_SOURCE)/design.json
+CI_STEPS := model cases function four-state global-place gate floorplan slvt scan-shift early
 CI_PLACED = -o $(BUILD_DIR)/5_1_global_place.odb
 CHECK_PLACED = CHECK_DB=$(BUILD_DIR)/5_1_global_place.odb
 
@@ -434,21 +452,6 @@ ci-scan-shift:
 
 ci-early:
 	$(call ci_step,early,$(CI_PLACED) early)
-
-# The patched copy is made once, and the steps that read it take it as it is
-ci-eco-source:
-	$(call ci_step,eco-source,eco-source)
-
-ci-eco-cases ci-eco-function ci-eco-four-state: ci-eco-source
-
-ci-eco-cases:
-	$(call ci_step,eco-cases,$(CI_ECO_SOURCE) eco-cases-check)
-
-ci-eco-function:
-	$(call ci_step,eco-function,$(CI_ECO_SOURCE) eco-check-function)
-
-ci-eco-four-state:
-	$(call ci_step,eco-four-state,$(CI_ECO_SOURCE) eco-four-state)
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -528,157 +531,57 @@ scan-shift:
 # Every check runs and prints a PASS or FAIL line, and the target fails at the end if any failed.
 # A missing check target fails, and only the verdict SIGNOFF PASS passes. The checks take the
 # final database and the views as built (-o), so that none of them starts a stage again.
-# Release 1.0 is built first and the saturation status ECO of release 1.1 from it. The ECO is
-# signed off first, since it is the one that changed, and release 1.0 after it, one run at a time,
-# since a whole sign-off run peaks near 43 GB.
 SIGNOFF_CHECKS := four-state check-slvt scan-shift check-floorplan check-slices check-feeds check-clocks
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-# Run the sign-off command on a configuration and the own checks on a build folder
-# Arguments: configuration, build folder, sign-off folder, flags, variables for the checks
-define signoff_level
-	@summary=$(2)/logs/signoff_summary.txt; mkdir -p $(2)/logs; rm -f $$summary; \
-	echo "Sign-off command with $(1) on $(2), log in $(2)/logs/signoff_run.log"; \
-	signoff run $(1) -D build=$(2) $(if $(findstring $(ECO_DIR),$(2)),-D start=$(BUILD_DIR)) --out $(3) \
-	  -j $(SIGNOFF_JOBS) $(4) > $(2)/logs/signoff_run.log 2>&1; \
-	status=$$?; verdict=$$(grep "^SIGNOFF " $(2)/logs/signoff_run.log | tail -1); \
+.PHONY: signoff
+signoff: final views
+	@summary=$(LOGS)/signoff_summary.txt; mkdir -p $(LOGS); rm -f $$summary; \
+	echo "Sign-off command on $(BUILD_DIR), log in $(LOGS)/signoff_run.log"; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_run.log 2>&1; \
+	status=$$?; verdict=$$(grep "^SIGNOFF " $(LOGS)/signoff_run.log | tail -1); \
 	if [ $$status -eq 0 ] && [[ "$$verdict" == "SIGNOFF PASS"* ]]; then result=PASS; else result=FAIL; fi; \
 	echo "$$result signoff: $${verdict:-no verdict, exit $$status}" | tee -a $$summary; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  log=$(2)/logs/signoff_$${check##*/}.log; \
+	  log=$(LOGS)/signoff_$${check##*/}.log; \
 	  echo "Check $$check, log in $$log"; \
-	  if $(MAKE) --no-print-directory BUILD_DIR=$(2) $(5) -o $(2)/final.odb -o $(2)/views/$(DESIGN).spef $$check \
-	    CHECK_DB=$(2)/final.odb SCAN_NETLIST=$(2)/views/$(DESIGN).v > $$log 2>&1; then \
+	  if $(MAKE) --no-print-directory -o $(BUILD_DIR)/final.odb -o $(VIEWS)/$(DESIGN).spef $$check \
+	    CHECK_DB=$(BUILD_DIR)/final.odb SCAN_NETLIST=$(VIEWS)/$(DESIGN).v > $$log 2>&1; then \
 	    result=PASS; else result=FAIL; fi; \
 	  echo "$$result $$check" | tee -a $$summary; \
 	done; \
 	echo "Sign-off summary in $$summary"; \
 	! grep -q "^FAIL" $$summary
-endef
 
-.PHONY: signoff signoff-release signoff-saturation
-signoff-release: final views
-	$(call signoff_level,signoff/$(DESIGN).toml,$(BUILD_DIR),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),)
+# Hold cells by role on the final database, against the clock tree and routing stages
+.PHONY: hold-cells power-breakdown clock-branches
+hold-cells:
+	@mkdir -p $(LOGS)
+	CHECK_DB=$(or $(CHECK_DB),$(BUILD_DIR)/final.odb) CTS_DB=$(BUILD_DIR)/6_cts.odb ROUTE_DB=$(BUILD_DIR)/7_route.odb \
+	  $(OPENROAD) flow/count_hold_cells.tcl > $(LOGS)/hold_cells.log 2>&1 || { tail -20 $(LOGS)/hold_cells.log; exit 1; }
+	@cat $(REPORTS)/hold_cells.txt
 
-signoff-saturation: eco-source eco-synth eco-final eco-views
-	$(call signoff_level,signoff/$(DESIGN)_saturation.toml,$(ECO_DIR),build/signoff/$(notdir $(ECO_DIR)),$(ECO_SIGNOFF_FLAGS),RTL_FILES="$(ECO_RTL_FILES)" SLICES_LOG=$(LOGS)/4_slices.log FLOORPLAN_REPORT=$(REPORTS)/2_floorplan_utilization.txt)
+# Power at SS by group on the bench workload's activity, from a finished sign-off run
+power-breakdown:
+	@mkdir -p $(LOGS)
+	TIMING_CORNER=slow CHECK_DB=$(BUILD_DIR)/final.odb CHECK_SPEF=$(VIEWS)/$(DESIGN).spef SIGNOFF_DIR=$(SIGNOFF_OUT) \
+	  $(OPENROAD) flow/power_breakdown.tcl > $(LOGS)/power_breakdown.log 2>&1 || { tail -20 $(LOGS)/power_breakdown.log; exit 1; }
+	@grep -vE "^\[(INFO|WARNING)" $(LOGS)/power_breakdown.log | tail -30
 
-signoff: final views
-	@+status=0; \
-	$(MAKE) --no-print-directory signoff-saturation || status=1; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	echo "Release 1.0:"; cat $(LOGS)/signoff_summary.txt 2>/dev/null || echo "FAIL no summary"; \
-	echo "Release 1.1, saturation status ECO:"; cat $(ECO_DIR)/logs/signoff_summary.txt 2>/dev/null || echo "FAIL no summary"; \
-	exit $$status
-
-# Saturation status ECO (release 1.1)
-# The release 1.0 RTL, bench and flow stay as they are. The ECO's RTL, model and bench are the
-# patches in eco/saturation_status applied to a copy, and its layout is a script on the release
-# 1.0 final database, so that make builds release 1.0 first and the ECO from it.
-ECO := eco/saturation_status
-ECO_DIR ?= build/$(DESIGN)_saturation
-ECO_SOURCE := $(ECO_DIR)/src
-ECO_PATCHES := $(ECO)/rtl.patch $(wildcard $(ECO)/model.patch $(ECO)/bench.patch $(ECO)/design.patch)
-ECO_COPIED := rtl tb model tests/models design.json
-ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-ECO_LIBERTY = $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)
-ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
-
-.PHONY: eco-source eco-synth eco-nets eco-layout eco-final eco-views
-eco-source: $(ECO_SOURCE)/design.json
-eco-synth: $(ECO_DIR)/synth.v
-eco-nets: $(ECO_DIR)/found_nets.tcl
-eco-layout: $(ECO_DIR)/eco_repaired.odb
-eco-final: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
-
-# Patched copy of the RTL, model and bench
-$(ECO_DIR)/stamps/source.sum: FORCE
-	$(call checksum,,$(ECO_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f))
-
-$(ECO_SOURCE)/design.json: $(ECO_DIR)/stamps/source.sum
-	@echo "Patched copy in $(ECO_SOURCE)"
-	@rm -rf $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)
-	@cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "Applying $$patch"; \
-	  patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || { rm -f $@; exit 1; }; \
+# core_clk insertion by branch kind at SS and FF, one corner a session
+clock-branches:
+	@mkdir -p $(LOGS)
+	@for corner in slow fast; do \
+	  TIMING_CORNER=$$corner CHECK_DB=$(BUILD_DIR)/final.odb CHECK_SPEF=$(VIEWS)/$(DESIGN).spef \
+	    $(OPENROAD) flow/clock_branches.tcl > $(LOGS)/clock_branches_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/clock_branches_$$corner.log; exit 1; }; \
+	  grep -vE "^\[(INFO|WARNING)" $(LOGS)/clock_branches_$$corner.log | tail -25; \
 	done
-
-# Synthesis of the patched RTL by the release's script, for equivalence
-# The ECO's own sub-makes set BUILD_DIR to its folder, where the release's rules serve, so the
-# ECO's rules below stand only in a make of the release's folder.
-ifneq ($(BUILD_DIR),$(ECO_DIR))
-$(ECO_DIR)/synth.v: $(ECO_SOURCE)/design.json
-	+@$(ECO_MAKE) $(ECO_DIR)/synth.v
-
-# Nets of the release netlist that the ECO joins, found by their function
-$(ECO_DIR)/found_nets.tcl: $(VIEWS)/$(DESIGN).v $(ECO)/find_nets.py
-	@mkdir -p $(ECO_DIR)/logs
-	@echo "Finding the ECO's nets in $(VIEWS)/$(DESIGN).v, log in $(ECO_DIR)/logs/find_nets.log"
-	python3 $(ECO)/find_nets.py --netlist $(VIEWS)/$(DESIGN).v --liberty $(ECO_LIBERTY) \
-	  --output $@.new > $(ECO_DIR)/logs/find_nets.log 2>&1 || { tail -5 $(ECO_DIR)/logs/find_nets.log; rm -f $@.new; exit 1; }
-	@mv $@.new $@
-
-# Edit, place, route and report on the release 1.0 final database
-$(ECO_DIR)/stamps/eco.sum: $(BUILD_DIR)/final.odb $(VIEWS)/$(DESIGN).spef $(ECO_DIR)/found_nets.tcl FORCE
-	$(call checksum,,$(BUILD_DIR)/final.odb $(VIEWS)/$(DESIGN).spef $(ECO_DIR)/found_nets.tcl $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl $(ECO)/eco.tcl)
-
-$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/stamps/eco.sum
-	@echo "Saturation status ECO on $(BUILD_DIR)/final.odb, log in $(ECO_DIR)/logs/eco.log"
-	BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/final.odb ECO_START_SPEF=$(VIEWS)/$(DESIGN).spef ECO_LOG=$(ECO_DIR)/logs/eco.log \
-	  $(OPENROAD) $(ECO)/eco.tcl > $(ECO_DIR)/logs/eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco.log; exit 1; }
-	@cat $(ECO_DIR)/reports/eco_summary.txt
-
-# Route repair of the violations that the ECO's router left
-$(ECO_DIR)/stamps/route_repair.sum: $(ECO_DIR)/eco_routed.odb FORCE
-	$(call checksum,,$(ECO_DIR)/eco_routed.odb $(ECO_DIR)/reports/eco_drc.rpt flow/setup.tcl flow/wire_rc.tcl $(ECO)/route_repair.tcl)
-
-$(ECO_DIR)/eco_repaired.odb: $(ECO_DIR)/stamps/route_repair.sum
-	@echo "Route repair of the ECO, log in $(ECO_DIR)/logs/route_repair.log"
-	BUILD_DIR=$(ECO_DIR) $(OPENROAD) $(ECO)/route_repair.tcl > $(ECO_DIR)/logs/route_repair.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/route_repair.log; exit 1; }
-	@cat $(ECO_DIR)/reports/route_repair_summary.txt
-
-# Final database, GDS, picture and views of the ECO, by the release's rules
-$(ECO_DIR)/stamps/final.sum: $(ECO_DIR)/eco_repaired.odb FORCE
-	$(call checksum,,$(ECO_DIR)/eco_repaired.odb flow/setup.tcl flow/final.tcl)
-
-$(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/final.sum
-	@echo "Final database of the ECO"
-	BUILD_DIR=$(ECO_DIR) ROUTED_DB=$(ECO_DIR)/eco_repaired.odb $(OPENROAD) flow/final.tcl > $(ECO_DIR)/logs/8_final.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/8_final.log; exit 1; }
-
-# The sub-make takes the final database as it is (-o), so the old GDS and picture go first, or
-# it would keep them.
-$(ECO_DIR)/final.gds $(ECO_DIR)/final.png: $(ECO_DIR)/final.odb
-	@rm -f $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
-	+@$(ECO_MAKE) -o $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
-
-eco-views: $(ECO_DIR)/final.odb
-	+@$(ECO_MAKE) -o $(ECO_DIR)/final.odb views
-endif
-
-# Model self-check, cases, function and four-state check of the patched copy
-.PHONY: eco-cases-check eco-check-function eco-four-state
-eco-cases-check: $(ECO_SOURCE)/design.json
-	python3 $(ECO_SOURCE)/model/erding_model.py --check
-	rm -rf $(ECO_DIR)/cases
-	python3 $(ECO_SOURCE)/model/generate_cases.py --output $(ECO_DIR)/cases saturation_status
-	diff -r tests/cases/saturation_status $(ECO_DIR)/cases/saturation_status
-
-eco-check-function: $(ECO_SOURCE)/design.json
-	signoff run signoff/$(DESIGN)_saturation.toml -D build=$(ECO_DIR) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/$(notdir $(ECO_DIR)).function -j $(THREADS)
-
-eco-four-state: $(ECO_SOURCE)/design.json
-	+@$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" four-state
-
 
 # Bank loop endpoints at SS on the final database and its SPEF view
 .PHONY: bank-report
 bank-report:
 	@mkdir -p $(REPORTS)
 	CHECK_DB=$(BUILD_DIR)/final.odb CHECK_SPEF=$(VIEWS)/$(DESIGN).spef BANK_REPORT=$(REPORTS)/banks_final.txt TIMING_CORNER=slow \
-	  $(OPENROAD) $(ECO)/bank_report.tcl > $(LOGS)/bank_report.log 2>&1 || { tail -5 $(LOGS)/bank_report.log; exit 1; }
+	  $(OPENROAD) flow/bank_report.tcl > $(LOGS)/bank_report.log 2>&1 || { tail -5 $(LOGS)/bank_report.log; exit 1; }
 	@cat $(REPORTS)/banks_final.txt

@@ -57,17 +57,17 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=reset_before_address +case=forward_basic",
-      "+test=reset_before_beat +case=backprojection_basic",
-      "+test=stalls +case=row_step_half +seed=1",
-      "+test=stalls +case=row_step_quarter +seed=2",
-      "+test=stalls +case=saturation +seed=3",
-      "+test=cfg_reset_commit +case=back_to_back",
-      "+test=stalls +case=stream_errors +seed=4",
-      "+test=plain +case=window_edges",
-      "+test=core_reset +case=forward_basic +seed=5",
-      "+test=cfg_reset +case=truncation +seed=6",
-      "+test=core_reset +case=saturation +seed=7",
+      "+test=reset_before_address +case=forward_basic +status=forward_drain",
+      "+test=reset_before_beat +case=backprojection_basic +status=vout_held,backprojection_basic",
+      "+test=stalls +case=row_step_half +seed=1 +status=forward_no_drain,edge_lanes",
+      "+test=stalls +case=row_step_quarter +seed=2 +status=drain_back_pressure",
+      "+test=stalls +case=saturation +seed=3 +status=same_cycle,saturation",
+      "+test=cfg_reset_commit +case=back_to_back +status=held_commit",
+      "+test=stalls +case=stream_errors +seed=4 +status=consecutive_cycles",
+      "+test=plain +case=window_edges +status=core_reset_mid_view,window_edges",
+      "+test=core_reset +case=forward_basic +seed=5 +status=core_reset_after_clip",
+      "+test=cfg_reset +case=truncation +seed=6 +status=cfg_reset_mid_view,truncation",
+      "+test=core_reset +case=saturation +seed=7 +status=cfg_reset_after_clip",
       "+test=workload +case=workload"
     ]
   },

@@ -21,15 +21,7 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected the clock pins of [llength $macros] macros"
 
-# Build both trees from their west-edge pins
-# Non-default rules on the trunks stop later repairs with ODB-0445, so the tree gets none.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
-step_done "Clock tree synthesis"
-
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Return the location of an instance in microns
 proc location {inst} {
@@ -75,6 +67,354 @@ proc group_centre {iterms} {
   set ys [lmap iterm $iterms { lindex [location [$iterm getInst]] 1 }]
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
+
+# Return the pins that a net reaches through buffers, stopping at other cells
+proc through_buffers {net} {
+  set pins {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pins {*}[through_buffers [[$inst findITerm Y] getNet]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Return the worst late slew in ps at a list of load pins
+proc worst_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+# Split a list of load pins in halves across their wider side until each half holds at most
+# the given count
+proc split_by_count {iterms count} {
+  if {[llength $iterms] <= $count} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms { lindex [location [$iterm getInst]] 0 }]
+  set ys [lmap iterm $iterms { lindex [location [$iterm getInst]] 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap iterm $iterms { list $iterm [lindex [location [$iterm getInst]] $axis] }]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap pair [lrange $sorted 0 [expr {$half - 1}]] { lindex $pair 0 }]
+  set second [lmap pair [lrange $sorted $half end] { lindex $pair 0 }]
+  return [concat [split_by_count $first $count] [split_by_count $second $count]]
+}
+
+# Find the clock gates and ungated registers on core_clk
+set core_net [[$block findBTerm core_clk] getNet]
+set gates {}
+set ungated {}
+foreach iterm [through_buffers $core_net] {
+  set master [[$iterm getInst] getMaster]
+  if {[string match ICG* [$master getName]]} {
+    lappend gates [$iterm getInst]
+  } elseif {[$master isSequential]} {
+    lappend ungated $iterm
+  }
+}
+puts "core_clk drives [llength $gates] clock gates and [llength $ungated] ungated registers"
+set cfg_gates {}
+foreach iterm [through_buffers [[$block findBTerm cfg_clk] getNet]] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend cfg_gates [$iterm getInst]
+  }
+}
+puts "cfg_clk drives [llength $cfg_gates] clock gates"
+
+# Clone each clock gate once for every compact group of its registers
+# A group spans at most 24 um of half perimeter and holds at most 24 registers, about 19 fF,
+# which the kit's larger gates drive within the clock-pin slew limit. Each clone takes the
+# gate's clock, enable and test enable, and the first group keeps the gate itself.
+set group_span 24.0
+set group_count 24
+set gate_groups {}
+set cfg_gate_groups {}
+set clone_count 0
+foreach gate [concat $gates $cfg_gates] {
+  set on_core [expr {$gate in $gates}]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads [net_loads $gated_net]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set groups {}
+  foreach group [sink_groups $loads $group_span] {
+    lappend groups {*}[split_by_count $group $group_count]
+  }
+  set index 0
+  foreach group $groups {
+    lassign [group_centre $group] x y
+    if {$index == 0} {
+      set cell $gate
+    } else {
+      set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+      set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
+      $clone_net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$cell findITerm GCLK] connect $clone_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      incr clone_count
+    }
+    $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $cell setPlacementStatus PLACED
+    if {$on_core} {
+      lappend gate_groups $cell
+    } else {
+      lappend cfg_gate_groups $cell
+    }
+    incr index
+  }
+}
+puts "Cloned [llength $gates] core_clk gates into [llength $gate_groups] and [llength $cfg_gates] cfg_clk gates into [llength $cfg_gate_groups], $clone_count clones"
+
+# Give each group of ungated registers a leaf buffer
+set leaf_buffers {}
+set leaf_index 0
+foreach group [concat {*}[lmap part [sink_groups $ungated $group_span] { split_by_count $part $group_count }]] {
+  lassign [group_centre $group] x y
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] "core_leaf_$leaf_index"]
+  set leaf_net [odb::dbNet_create $block "core_leaf_net_$leaf_index"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect [[lindex $group 0] getNet]
+  [$buffer findITerm Y] connect $leaf_net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  lappend leaf_buffers $buffer
+  incr leaf_index
+}
+global_connect
+puts "Added [llength $leaf_buffers] leaf buffers for [llength $ungated] ungated registers"
+step_done "Clock gates and leaf buffers"
+
+# Build the core trunk along the strip
+# The root buffer beside the west-edge pin drives a repeater and the centre buffer, which splits
+# into halves, quarters and eighths at equal wire lengths. The trunk runs at the pin's height,
+# above the bank macros, and each eighth's tap drives the gates and leaf buffers in its eighth.
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_width [expr {[ord::dbu_to_microns [$core xMax]] - $core_left}]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_height [expr {[ord::dbu_to_microns [$core yMax]] - $core_bottom}]
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
+proc trunk_buffer {name x y input_net} {
+  global block trunk_master
+  set buffer [odb::dbInst_create $block $trunk_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+set sinks [concat $gate_groups $leaf_buffers]
+foreach cell $sinks {
+  set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+  [$cell findITerm $input] disconnect
+}
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set trunk_y $pin_y
+set root_net [trunk_buffer core_trunk_root [expr {$core_left + 1.0}] $pin_y $core_net]
+set centre_x [expr {$core_left + $core_width / 2}]
+set feed_net [trunk_buffer core_trunk_feed [expr {$core_left + $core_width / 4}] $trunk_y $root_net]
+set level_nets [list [trunk_buffer core_trunk_centre $centre_x $trunk_y $feed_net]]
+set level_xs [list $centre_x]
+foreach {level offset} [list half 4 quarter 8 eighth 16] {
+  set nets {}
+  set xs {}
+  foreach net $level_nets x $level_xs {
+    foreach side {-1 1} {
+      set child_x [expr {$x + $side * $core_width / $offset}]
+      lappend nets [trunk_buffer "core_trunk_${level}_[llength $nets]" $child_x $trunk_y $net]
+      lappend xs $child_x
+    }
+  }
+  set level_nets $nets
+  set level_xs $xs
+}
+set eighth_width [expr {$core_width / 8}]
+set eighth_sinks [lrepeat 8 {}]
+foreach cell $sinks {
+  set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+  set x [lindex [location $cell] 0]
+  set eighth [expr {min(7, max(0, int(($x - $core_left) / $eighth_width)))}]
+  lset eighth_sinks $eighth [concat [lindex $eighth_sinks $eighth] [$cell findITerm $input]]
+}
+puts [format "Core trunk at y %.1f um with %d eighth taps" $trunk_y [llength $level_nets]]
+
+# Split each eighth into four quarters of its area, each with a tap at its centre
+# An eighth's tap alone drove up to 40 branch buffers at 113 ps of slew at SS, which spread
+# the branches over 60 ps.
+set quarter_nets {}
+set quarter_sinks {}
+foreach tap_net $level_nets sinks_here $eighth_sinks x $level_xs {
+  set parts [dict create]
+  foreach iterm $sinks_here {
+    lassign [location [$iterm getInst]] sink_x sink_y
+    dict lappend parts [expr {($sink_x >= $x) + 2 * ($sink_y >= $trunk_y)}] $iterm
+  }
+  foreach part {0 1 2 3} {
+    if {![dict exists $parts $part]} {
+      continue
+    }
+    set part_x [expr {$x + ($part % 2 ? 1 : -1) * $eighth_width / 4}]
+    set part_y [expr {$trunk_y + ($part / 2 ? 1 : -1) * $core_height / 4}]
+    lappend quarter_nets [trunk_buffer "core_trunk_part_[llength $quarter_nets]" $part_x $part_y $tap_net]
+    lappend quarter_sinks [dict get $parts $part]
+  }
+}
+
+# Drive each part's gates and leaf buffers through branch buffers
+# A branch takes up to 16 gates or leaf buffers within 30 um of half perimeter, so that every
+# gated register sits three cells below its part's tap.
+set branch_buffers {}
+foreach tap_net $quarter_nets sinks_here $quarter_sinks {
+  foreach group [concat {*}[lmap part [sink_groups $sinks_here 30.0] { split_by_count $part 16 }]] {
+    lassign [group_centre $group] x y
+    set name "core_branch_[llength $branch_buffers]"
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+    set branch_net [odb::dbNet_create $block "${name}_net"]
+    $branch_net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $branch_net
+    foreach iterm $group {
+      $iterm connect $branch_net
+    }
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    lappend branch_buffers $buffer
+  }
+}
+global_connect
+puts "Added [llength $branch_buffers] branch buffers"
+
+# Build the cfg_clk tree
+# Non-default rules on the trunks stop later repairs with ODB-0445, so the tree gets none.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -clk_nets [[[$block findBTerm cfg_clk] getNet] getName] -sink_clustering_enable -repair_clock_nets -apply_ndr none
+step_done "Clock tree synthesis"
+
+estimate_parasitics -placement
+
+# Size the gates and leaf buffers to their loads
+# Each round upsizes every cell whose registers see more than 40 ps of clock slew at SS, which
+# leaves room for the routed wires under the 60 ps limit at TT.
+set leaf_slew_target 40.0
+set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
+set buffer_sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+foreach cell [concat $gate_groups $cfg_gate_groups] {
+  $cell swapMaster [$db findMaster [lindex $gate_sizes 0]_ASAP7_75t_R]
+}
+set open [concat $gate_groups $cfg_gate_groups $leaf_buffers $branch_buffers]
+for {set round 0} {[llength $open] > 0} {incr round} {
+  estimate_parasitics -placement
+  set next {}
+  foreach cell $open {
+    set output [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]
+    if {[worst_slew [net_loads [[$cell findITerm $output] getNet]]] <= $leaf_slew_target} {
+      continue
+    }
+    regexp {^([A-Za-z0-9]+)_ASAP7_75t_(L|R|SL)$} [[$cell getMaster] getName] -> size flavour
+    set sizes [expr {$output eq "GCLK" ? $gate_sizes : $buffer_sizes}]
+    set position [lsearch $sizes $size]
+    if {$position < [llength $sizes] - 1} {
+      $cell swapMaster [$db findMaster [lindex $sizes [expr {$position + 1}]]_ASAP7_75t_$flavour]
+      lappend next $cell
+    }
+  }
+  puts "Round $round: [llength $next] gates and leaf buffers upsized"
+  set open $next
+}
+set size_counts [dict create]
+foreach cell [concat $gate_groups $cfg_gate_groups $leaf_buffers $branch_buffers] {
+  dict incr size_counts [[$cell getMaster] getName]
+}
+dict for {master count} $size_counts {
+  puts "  $master: $count"
+}
+step_done "Gate and leaf sizes"
+
+# Slow the early branches
+# Each round takes one size off every branch buffer whose registers arrive more than 8 ps
+# before the median at SS, while its loads stay within the slew target.
+proc branch_arrival {buffer} {
+  set arrivals {}
+  foreach iterm [net_loads [[$buffer findITerm Y] getNet]] {
+    set inst [$iterm getInst]
+    set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    foreach load [net_loads [[$inst findITerm $output] getNet]] {
+      lappend arrivals [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals [lmap buffer $branch_buffers { branch_arrival $buffer }]
+  set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+  set slowed {}
+  foreach buffer $branch_buffers arrival $arrivals {
+    regexp {^([A-Za-z0-9]+)_ASAP7_75t_(L|R|SL)$} [[$buffer getMaster] getName] -> size flavour
+    set position [lsearch $buffer_sizes $size]
+    if {$arrival < $median - 8.0 && $position > 0} {
+      $buffer swapMaster [$db findMaster [lindex $buffer_sizes [expr {$position - 1}]]_ASAP7_75t_$flavour]
+      lappend slowed [list $buffer $size $flavour]
+    }
+  }
+  estimate_parasitics -placement
+  set restored 0
+  foreach entry $slowed {
+    lassign $entry buffer size flavour
+    if {[worst_slew [net_loads [[$buffer findITerm Y] getNet]]] > $leaf_slew_target} {
+      $buffer swapMaster [$db findMaster ${size}_ASAP7_75t_$flavour]
+      incr restored
+    }
+  }
+  puts [format "Round %d: median %.1f ps, %d branches slowed, %d of them restored for slew" $round $median \
+    [llength $slowed] $restored]
+  estimate_parasitics -placement
+}
+step_done "Branch balance"
+
+# Report the late arrival at SS along the trunk and at the gates
+foreach name {core_trunk_root core_trunk_feed core_trunk_centre core_trunk_half_0 core_trunk_quarter_0 core_trunk_eighth_0} {
+  puts [format "%s/A: %.1f ps at SS" $name [get_property [get_pins $name/A] arrival_max_rise]]
+}
+set gate_arrivals [lmap cell $gate_groups { get_property [get_pins [$cell getName]/CLK] arrival_max_rise }]
+set leaf_arrivals [lmap cell $leaf_buffers { get_property [get_pins [$cell getName]/A] arrival_max_rise }]
+set register_arrivals {}
+foreach cell [concat $gate_groups $leaf_buffers] {
+  set output [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]
+  foreach iterm [net_loads [[$cell findITerm $output] getNet]] {
+    lappend register_arrivals [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  }
+}
+puts [format "Registers %.1f to %.1f ps at SS, mean %.1f ps" [tcl::mathfunc::min {*}$register_arrivals] \
+  [tcl::mathfunc::max {*}$register_arrivals] [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]]
+puts [format "Gate clock pins %.1f to %.1f ps at SS, leaf buffer inputs %.1f to %.1f ps" \
+  [tcl::mathfunc::min {*}$gate_arrivals] [tcl::mathfunc::max {*}$gate_arrivals] \
+  [tcl::mathfunc::min {*}$leaf_arrivals] [tcl::mathfunc::max {*}$leaf_arrivals]]
+write_db $build_dir/6_cts_tree.odb
 
 # Split the leaf nets whose registers lie far apart
 # The tree builder put up to 9 registers over 130 um on one leaf buffer of a wide gate
@@ -123,6 +463,8 @@ foreach net_name [dict keys $wide_nets] {
   foreach group $groups {
     lassign [group_centre $group] x y
     if {$gate} {
+      # Estimate again first, since insert_buffer stops (EST-0104) on the edits made by odb
+      estimate_parasitics -placement
       insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
         -load_pins [lmap iterm $group { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
         -location [list $x $y] -buffer_name leaf_split -net_name leaf_split_net
@@ -201,107 +543,11 @@ set target [mean [lmap pin $free_pins { arrival $pin max }]]
 puts [format "%d clock gates, %d registers on the register tree at %.1f ps at SS" \
   [dict size $gate_pins] [llength $free_pins] $target]
 
-# Move each late clock gate up the tree until the mean arrival of its registers is at most
-# 10 ps past the register tree's at SS. The tree builder left the accumulator gates of the
-# banks up to 80 ps late behind a delay buffer of their own, while the write gates of the
-# same loops were on time, and that skew cost the accumulation loops 88 ps in place-06's
-# tree. A gate moves to the input net of the buffer that drives it, one level a round, and
-# a buffer left without loads is removed. Early gates are delayed in the next step.
-set raised_count 0
-for {set round 0} {$round < 4} {incr round} {
-  set raised 0
-  dict for {gate pins} $gate_pins {
-    set lateness [expr {[mean [lmap pin $pins { arrival $pin max }]] - $target}]
-    if {$lateness <= 10.0} {
-      continue
-    }
-    set clock_pin [[$block findInst $gate] findITerm CLK]
-    set net [$clock_pin getNet]
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    set upper_net [[$driver findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $upper_net
-    if {[llength [net_loads $net]] == 0} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-    }
-    incr raised
-  }
-  puts [format "Round %d: %d late gates moved up one level" $round $raised]
-  incr raised_count $raised
-  if {$raised == 0} {
-    break
-  }
-  estimate_parasitics -placement
-}
-puts "Moved $raised_count late gates up the tree"
+# Report the gated branches against the ungated registers
+set gate_means [dict values [dict map {gate pins} $gate_pins { mean [lmap pin $pins { arrival $pin max }] }]]
+puts [format "Gated branches %.1f to %.1f ps at SS, mean %.1f ps" [tcl::mathfunc::min {*}$gate_means] \
+  [tcl::mathfunc::max {*}$gate_means] [mean $gate_means]]
 
-# Delay each early clock gate until the mean arrival of its registers meets that of the
-# register tree at SS. The tree builder balances the gates only in whole root buffers and
-# by averages, which left gated branches 50 ps early and 30 ps late. One buffer at every
-# early gate first gives the delay of a stage, and later rounds add as many as each
-# gate's shortfall needs.
-set stage_delay 0.0
-set delay_count 0
-for {set round 0} {$round < 4} {incr round} {
-  set delayed [dict create]
-  set worst 0.0
-  dict for {gate pins} $gate_pins {
-    set gate_arrival [mean [lmap pin $pins { arrival $pin max }]]
-    set shortfall [expr {$target - $gate_arrival}]
-    set worst [expr {max($worst, $shortfall)}]
-    if {$stage_delay == 0.0} {
-      set count [expr {$shortfall > 10.0}]
-    } else {
-      set count [expr {max(0, round($shortfall / $stage_delay))}]
-    }
-    if {$count == 0} {
-      continue
-    }
-    set location [lmap coordinate [[$block findInst $gate] getLocation] { ord::dbu_to_microns $coordinate }]
-    for {set stage 0} {$stage < $count} {incr stage} {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $gate/CLK] -location $location \
-        -buffer_name gate_delay_$delay_count -net_name gate_delay_net_$delay_count
-      incr delay_count
-    }
-    dict set delayed $gate [list $gate_arrival $count]
-  }
-  puts [format "Round %d: largest shortfall %.1f ps, %d gates delayed" $round $worst [dict size $delayed]]
-  if {[dict size $delayed] == 0} {
-    break
-  }
-  estimate_parasitics -placement
-  if {$stage_delay == 0.0} {
-    set stage_delay [mean [lmap gate [dict keys $delayed] {
-      expr {[mean [lmap pin [dict get $gate_pins $gate] { arrival $pin max }]] - [lindex [dict get $delayed $gate] 0]}
-    }]]
-    puts [format "Delay of a stage %.1f ps at SS" $stage_delay]
-  }
-}
-puts "Added $delay_count delay buffers ahead of the clock gates"
-step_done "Gated branch balance"
-
-# Return the ps arrival of a clock pin early at one corner, read from the path tags since
-# arrival_min_rise gives the earliest over both corners
-proc early_arrival {pin_name corner} {
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set paths [$vertex path_iterator rise min]
-  set early ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[lindex [$path tag] 1] eq $corner} {
-      set time [expr {[$path arrival] * 1e12}]
-      if {$early eq "" || $time < $early} {
-        set early $time
-      }
-    }
-  }
-  $paths finish
-  return $early
-}
 
 # Return the early lead of a macro over its slice registers at one corner
 proc lead {name corner} {
@@ -525,6 +771,12 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "Added $stages delay buffers at the root of cfg_clk"
 step_done "cfg_clk balance"
+
+# Order each scan chain by clock leaf, now that the leaves are final
+source [file dirname [info script]]/scan_reorder.tcl
+scan_reorder::run $block $report_dir/6_scan_chains.txt
+estimate_parasitics -placement
+step_done "Scan order"
 
 # Time with the built trees
 set ::clock_tree_built 1

@@ -174,13 +174,7 @@ check_antennas -report_file $report_dir/7_grt_antennas.txt
 # Fill every row before detailed routing. The decap cells hold M1 shapes of their own, which
 # the router then avoids instead of meeting them afterwards. Each gap takes fill of its
 # neighbours' Vt, so every flavour is listed.
-set fillers {}
-foreach flavour {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement -prefix FILLER_ $fillers
+filler_placement -prefix FILLER_ $filler_cells
 check_placement -verbose
 global_connect
 step_done "Fill"

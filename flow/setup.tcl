@@ -45,11 +45,52 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
+# Fill and decap cells of every flavour, largest first, so that each gap takes its neighbours' Vt
+set filler_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+# Return the ps arrival of a clock pin early at one corner, read from the path tags since
+# arrival_min_rise gives the earliest over both corners
+proc early_arrival {pin_name corner} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set paths [$vertex path_iterator rise min]
+  set early ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $corner} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$early eq "" || $time < $early} {
+        set early $time
+      }
+    }
+  }
+  $paths finish
+  return $early
+}
+
 # Report the time of each step
 set step_start [clock seconds]
+# With STEP_CHECKSUM_DIR set, each step also writes the database and prints its SHA-256, so
+# that two runs from one input show the first step whose result differs.
+set step_count 0
 proc step_done {name} {
-  global step_start
+  global step_start step_count
   puts [format "%s done in %d s" $name [expr {[clock seconds] - $step_start}]]
+  if {[info exists ::env(STEP_CHECKSUM_DIR)]} {
+    incr step_count
+    file mkdir $::env(STEP_CHECKSUM_DIR)
+    set file [format "%s/step_%02d.odb" $::env(STEP_CHECKSUM_DIR) $step_count]
+    write_db $file
+    set sum [lindex [exec sha256sum $file] 0]
+    set log [open $::env(STEP_CHECKSUM_DIR)/checksums.txt a]
+    puts $log [format "%02d %s %s" $step_count $sum $name]
+    close $log
+    puts [format "Step %02d checksum %s" $step_count $sum]
+  }
   set step_start [clock seconds]
 }
 

@@ -48,6 +48,7 @@ STATUS_WINDOW_CLEAR = 1 << 3
 STATUS_COLUMN_TRUNCATED = 1 << 4
 STATUS_ROW_TRUNCATED = 1 << 5
 STATUS_STREAM_ERROR = 1 << 6
+STATUS_SATURATED = 1 << 7
 
 CONTROL_DIRECTION = 1 << 0
 CONTROL_LOAD = 1 << 1
@@ -301,6 +302,7 @@ class ErdingSfp:
             self.shadow[ROW_AMPLITUDE_BASE + 4 * row] = 0
         self.pending = deque()
         self.active = None
+        self.core_in_reset = False
         self.core_reset()
         self.statistics = {
             "clears": 0, "voxels": 0, "voxels_in_window": 0, "dropped_beats": 0,
@@ -315,6 +317,24 @@ class ErdingSfp:
         self.column_truncations = 0
         self.row_truncations = 0
         self.status_sticky = 0
+        self.view_running = False
+        self.running_flag = False
+        self.saturated = False
+        self.clips = []
+        self.pending.clear()
+
+    # Hold the core in reset and release it
+    def set_core_reset(self, asserted):
+        if asserted:
+            self.core_reset()
+        self.core_in_reset = asserted
+
+    # Reset the configuration domain alone
+    # The model takes a commit when its view is run, so a commit still queued here has not been taken by the core
+    # and is withdrawn. The core domain, the running flag and SATURATED included, is untouched.
+    def cfg_reset(self):
+        for address in self.shadow:
+            self.shadow[address] = 0
         self.pending.clear()
 
     # Access registers
@@ -346,8 +366,16 @@ class ErdingSfp:
 
     def status(self):
         value = self.status_sticky
+        if self.view_running:
+            value |= STATUS_VIEW_BUSY
+        if self.pending:
+            value |= STATUS_COMMIT_PENDING
+        if self.core_in_reset:
+            value |= STATUS_CORE_IN_RESET
         if self.window_clear:
             value |= STATUS_WINDOW_CLEAR
+        if self.saturated:
+            value |= STATUS_SATURATED
         return value
 
     # Copy the shadow at commit
@@ -379,15 +407,34 @@ class ErdingSfp:
             beats.append(beat)
         return beats
 
-    # Run one committed view
-    def run_view(self, load_beats, vin_beats):
+    # Start the view of the oldest pending commit
+    def start_view(self):
         if not self.pending:
             raise SpecificationGap("view without a commit")
+        if self.view_running:
+            raise SpecificationGap("a commit takes effect only when no view is running")
         regs = self.pending.popleft()
         self.active = regs
         self.column_truncations = 0
         self.row_truncations = 0
         self.status_sticky = 0
+        self.running_flag = False
+        self.clips = []
+        self.view_running = True
+        return regs
+
+    # Count the view and load SATURATED from the running flag
+    def complete_view(self):
+        if not self.view_running:
+            raise SpecificationGap("completion without a running view")
+        self.view_count = (self.view_count + 1) & 0xFFFF
+        self.saturated = self.running_flag
+        self.view_running = False
+
+    # Run one committed view
+    # With complete False the view stays running after its drain, as when a stream holds it open.
+    def run_view(self, load_beats, vin_beats, complete=True):
+        regs = self.start_view()
         control = regs["VIEW_CONTROL"]
         direction = control & CONTROL_DIRECTION
 
@@ -428,7 +475,8 @@ class ErdingSfp:
                             bank[index] = 0
                 self.window_clear = True
 
-        self.view_count = (self.view_count + 1) & 0xFFFF
+        if complete:
+            self.complete_view()
         return vout_beats, drain_beats
 
     def voxel_pass(self, regs, direction, vin_beats):
@@ -438,6 +486,7 @@ class ErdingSfp:
         remaining = 0
         column = integration = None
         n = 0
+        voxel_number = 0
         ended = False
 
         for position, (tuser, tlast, tdata) in enumerate(vin_beats):
@@ -480,14 +529,15 @@ class ErdingSfp:
             # Update the banks
             cells_before = self.statistics["cells_in_window"]
             if direction == FORWARD:
-                self.forward_voxel(step, signed(tdata, 16))
+                self.forward_voxel(step, signed(tdata, 16), voxel_number)
             else:
-                total = self.backprojection_voxel(step, signed(tdata, 32))
+                total = self.backprojection_voxel(step, signed(tdata, 32), voxel_number)
                 vout_beats.append((tlast, total & 0xFFFFFFFF))
             if self.statistics["cells_in_window"] > cells_before:
                 self.statistics["voxels_in_window"] += 1
 
             n += 1
+            voxel_number += 1
             remaining -= 1
             ended = bool(tlast)
 
@@ -495,7 +545,7 @@ class ErdingSfp:
             raise SpecificationGap("voxel pass without a tlast beat")
         return vout_beats
 
-    def forward_voxel(self, step, voxel):
+    def forward_voxel(self, step, voxel, voxel_number):
         F = self.F
         for k in range(F):
             for p in range(2):
@@ -508,10 +558,10 @@ class ErdingSfp:
                 if accumulator is None:
                     raise SpecificationGap("update of an unknown accumulator")
                 total = accumulator + product(voxel, cell["weight"])
-                self.count_saturation(total)
+                self.count_saturation(total, voxel_number, cell["bank"])
                 self.banks[cell["bank"]][cell["index"]] = sat32(total)
 
-    def backprojection_voxel(self, step, running):
+    def backprojection_voxel(self, step, running, voxel_number):
         F = self.F
         products = 0
         for k in range(F):
@@ -526,14 +576,21 @@ class ErdingSfp:
                     raise SpecificationGap("sample read of an unknown accumulator")
                 products += product(signed(accumulator, 16), cell["weight"])
         total = running + products
-        self.count_saturation(total)
+        self.count_saturation(total, voxel_number, None)
         return sat32(total)
 
-    def count_saturation(self, total):
+    # Count a clip and set the running flag
+    # A clip is an add whose exact result lies outside 32 bits. A result of exactly 2^31 - 1 or -2^31 is not one.
+    def count_saturation(self, total, voxel_number, bank):
         if total > INT32_MAX:
             self.statistics["saturated_high"] += 1
+            self.clips.append((voxel_number, bank, "high"))
         elif total < INT32_MIN:
             self.statistics["saturated_low"] += 1
+            self.clips.append((voxel_number, bank, "low"))
+        else:
+            return
+        self.running_flag = True
 
 
 # Floating-point form

@@ -31,7 +31,8 @@ module accumulation_bank (
   output logic [63:0] memory_write_data,
   output logic [63:0] memory_write_mask,
 
-  output logic        busy
+  output logic        busy,
+  output logic        saturation_flag
 );
 
   logic        read_update;
@@ -263,6 +264,14 @@ module accumulation_bank (
 
     write_mask_low <= ~partial_write | ~partial_half;
     write_mask_high <= ~partial_write | partial_half;
+  end
+
+  // Flag a clipped update
+  always_ff @(posedge clock) begin
+    if (reset)
+      saturation_flag <= 1'b0;
+    else
+      saturation_flag <= accumulator_update & overflow;
   end
 
   // Drive the macro write port

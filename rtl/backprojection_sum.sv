@@ -14,7 +14,8 @@ module backprojection_sum #(
   output logic                              sum_valid,
   output logic [31:0]                       sum_data,
   output logic                              sum_last,
-  output logic                              busy
+  output logic                              busy,
+  output logic                              saturation_flag
 );
 
   localparam int F = FOOTPRINT_COLUMNS;
@@ -153,6 +154,14 @@ module backprojection_sum #(
   always_ff @(posedge sum_clock) begin
     sum_data <= saturated;
     sum_last <= delayed_running[DELAY][32];
+  end
+
+  // Flag a clipped running sum
+  always_ff @(posedge clock) begin
+    if (reset)
+      saturation_flag <= 1'b0;
+    else
+      saturation_flag <= stage_valid[DELAY] & overflow;
   end
 
   assign busy = (|stage_valid) | sum_valid;

@@ -49,7 +49,8 @@ module control_registers (
   input  logic         stream_error,
   input  logic [15:0]  column_truncations,
   input  logic [15:0]  row_truncations,
-  input  logic [15:0]  view_count
+  input  logic [15:0]  view_count,
+  input  logic         saturated
 );
 
   localparam int REGISTER_COUNT = 13;
@@ -276,7 +277,7 @@ module control_registers (
   end
 
   // Select the read value
-  assign status_word = {17'd0, stream_error, row_truncated, column_truncated, window_clear, core_reset, commit_pending, view_busy};
+  assign status_word = {16'd0, saturated, stream_error, row_truncated, column_truncated, window_clear, core_reset, commit_pending, view_busy};
   assign read_row = s_axil_araddr_pin[9:6] == 4'h1;
 
   always_comb begin

@@ -152,6 +152,8 @@ module erding_sfp #(
   logic [31:0]         sum_data;
   logic                sum_last;
   logic                datapath_busy;
+  logic                datapath_saturation;
+  logic                saturated;
 
   // Synchronize resets
   reset_synchronizer core_reset_synchronizer (
@@ -215,7 +217,8 @@ module erding_sfp #(
     .stream_error       (stream_error_seen),
     .column_truncations (column_truncations),
     .row_truncations    (row_truncations),
-    .view_count         (view_count)
+    .view_count         (view_count),
+    .saturated          (saturated)
   );
 
   // Sequence views
@@ -273,6 +276,7 @@ module erding_sfp #(
     .row_truncated            (row_truncated),
     .input_error              (input_error),
     .load_error               (load_error),
+    .datapath_saturation      (datapath_saturation),
     .view_busy                (view_busy),
     .window_clear             (window_clear),
     .column_truncated_seen    (column_truncated_seen),
@@ -280,7 +284,8 @@ module erding_sfp #(
     .stream_error_seen        (stream_error_seen),
     .column_truncations       (column_truncations),
     .row_truncations          (row_truncations),
-    .view_count               (view_count)
+    .view_count               (view_count),
+    .saturated                (saturated)
   );
 
   // Split voxel input
@@ -386,7 +391,8 @@ module erding_sfp #(
     .sum_valid          (sum_valid),
     .sum_data           (sum_data),
     .sum_last           (sum_last),
-    .busy               (datapath_busy)
+    .busy               (datapath_busy),
+    .saturation         (datapath_saturation)
   );
 
   // Return running sums

@@ -34,7 +34,8 @@ module projection_datapath #(
   output logic [31:0]                       sum_data,
   output logic                              sum_last,
 
-  output logic                              busy
+  output logic                              busy,
+  output logic                              saturation
 );
 
   localparam int F = FOOTPRINT_COLUMNS;
@@ -56,6 +57,10 @@ module projection_datapath #(
   logic [BANKS-1:0]   bank_busy;
   logic               broadcast_busy;
   logic               sum_busy;
+  logic [BANKS-1:0]   bank_saturation;
+  logic [F-1:0]       group_saturation;
+  logic               sum_saturation;
+  logic               east_saturation;
 
   // Broadcast the step
   weight_broadcast #(
@@ -151,7 +156,8 @@ module projection_datapath #(
       .memory_write_address (write_address),
       .memory_write_data    (write_data),
       .memory_write_mask    (write_mask),
-      .busy                 (bank_busy[bank])
+      .busy                 (bank_busy[bank]),
+      .saturation_flag      (bank_saturation[bank])
     );
 
     bank_memory memory (
@@ -182,8 +188,25 @@ module projection_datapath #(
     .sum_valid     (sum_valid),
     .sum_data      (sum_data),
     .sum_last      (sum_last),
-    .busy          (sum_busy)
+    .busy          (sum_busy),
+    .saturation_flag (sum_saturation)
   );
+
+  // Combine the flags of each bank group
+  for (genvar group = 0; group < F; group++) begin : saturation_group
+    assign group_saturation[group] = bank_saturation[2*group] | bank_saturation[2*group+1];
+  end
+
+  // Register the east half's flags and the sum's flag near the centre
+  // The west half reaches the sequencer within the cycle, so each flag path spans at most half the strip.
+  always_ff @(posedge clock) begin
+    if (reset)
+      east_saturation <= 1'b0;
+    else
+      east_saturation <= (|group_saturation[F-1:F/2]) | sum_saturation;
+  end
+
+  assign saturation = (|group_saturation[F/2-1:0]) | east_saturation;
 
   // Register the busy flag
   // The step itself is included, so busy rises in the cycle after the step and never leaves a gap.

@@ -59,6 +59,7 @@ module view_sequencer (
   input  logic         row_truncated,
   input  logic         input_error,
   input  logic         load_error,
+  input  logic         datapath_saturation,
 
   output logic         view_busy,
   output logic         window_clear,
@@ -67,7 +68,8 @@ module view_sequencer (
   output logic         stream_error_seen,
   output logic [15:0]  column_truncations,
   output logic [15:0]  row_truncations,
-  output logic [15:0]  view_count
+  output logic [15:0]  view_count,
+  output logic         saturated
 );
 
   // Wait ten idle cycles before each phase, two more than needed, since the phase outputs are registered.
@@ -102,6 +104,7 @@ module view_sequencer (
   logic        status_gated_clock;
   logic        control_gated_clock;
   logic        table_gated_clock;
+  logic        saturation_running;
 
   // Take a commit
   assign commit_take = !reset && !cfg_reset && commit_toggle != commit_seen && phase == IDLE;
@@ -306,8 +309,21 @@ module view_sequencer (
   always_ff @(posedge view_count_gated_clock) begin
     if (reset) begin
       view_count <= '0;
+      saturated <= 1'b0;
     end else begin
       view_count <= view_count + 1'b1;
+      saturated <= saturation_running;
+    end
+  end
+
+  // Collect clips of the view in progress
+  // The pass end waits for the registered datapath busy, which outlasts the flag pipeline, so the
+  // running flag holds every clip of the pass by the edge that counts the view.
+  always_ff @(posedge clock) begin
+    if (reset || commit_take) begin
+      saturation_running <= 1'b0;
+    end else if (datapath_saturation) begin
+      saturation_running <= 1'b1;
     end
   end
 

@@ -1,5 +1,5 @@
 # Bank loop endpoints of a final database
-source [file dirname [info script]]/../../flow/setup.tcl
+source [file dirname [info script]]/setup.tcl
 read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -1,0 +1,145 @@
+Clean rebuilds
+==============
+
+A clean rebuild runs ``make signoff`` in a fresh clone with an empty build
+folder, so that every database comes from the repository and the installed
+tools alone. Releases 1.0 and 1.1 were signed off on the rebuilds below.
+Each named rebuild has a record of its own with the tools' lines, and every
+run is listed in `Runs <README.rst>`_, where the earlier rebuilds
+``rebuild-01`` to ``rebuild-03`` are found as well.
+
+The recorded rebuilds used ``THREADS=14`` on 15 cores, because the flow's results
+repeat only at the same thread count. The timing ECO's detailed routing does
+not repeat exactly even then, and each rebuild after release 1.0 wrote a
+final DEF of its own (see Final databases).
+
+rebuild-04: release 1.0
+-----------------------
+
+``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` ran from a clean checkout
+with an empty build folder. After the Vt trim gained its clock spread step,
+it ran again from the Vt trim on in the same build folder, and make's
+checksums kept only the stages whose inputs were unchanged. The stages from
+the empty folder to the views took 90 minutes, the sign-off run 40 minutes
+and the checks after it 6 minutes.
+
+The whole sign-off run ``signoff-09``, with ``--record``, ended SIGNOFF PASS,
+and every project check that ``make signoff`` ran after it passed. The
+release run ``signoff-10`` (``signoff run signoff/erding_sfp.toml
+--release`` at ``faf37a4`` on the same database) ended SIGNOFF PASS with 29
+checks passed, the record among them. Frozen, antenna, rebuilt, levels and
+faults were not applicable. This database is release 1.0.
+
+Records: `Fourth clean rebuild and the clock spread <rebuild_04.rst>`_ and
+`Recorded sign-off run and release run of the fourth clean rebuild
+<signoff_09.rst>`_.
+
+rebuild-05: first release 1.1
+-----------------------------
+
+``make signoff`` ran in a fresh clone with an empty build folder. Its stages
+rebuilt release 1.0, and the saturation status ECO was built from that
+database. The ECO stopped four times, and once its GDS step kept an old GDS.
+Each fault was mended in the repository in between, so ``make signoff`` ran
+six times in that clone, each time from the ECO on. The ECO's router stopped
+on a pin without access point, and its second attempt left 27 violations,
+which the route repair stage cleared. The ECO took 27 minutes, its route
+repair 12, its final database and views 10 and its sign-off run 40.
+
+The ECO's sign-off run ``signoff-11``, with ``--record``, ended SIGNOFF PASS
+at +9.1 ps setup and +0.83 ps hold at FF, with 272 nets routed again, and
+every project check after it passed. Release 1.1 was first named by commit
+``f5a5ffb`` on this database.
+
+The rebuilt release 1.0 database is not release 1.0's. Its final DEF differs
+in one mirrored cell and some wires, because the timing ECO does not route
+exactly the same way twice. The release 1.0 sign-off run of this rebuild was
+not run.
+
+Record: `Fifth clean rebuild and release 1.1 <rebuild_05.rst>`_.
+
+Rebuild of d9d99fe
+------------------
+
+One more clean rebuild of ``d9d99fe`` repeated release 1.0's final DEF. It
+has no name and no row in the run table.
+
+rebuild-06: one make signoff, nothing mended
+--------------------------------------------
+
+``make signoff THREADS=14 ECO_SIGNOFF_FLAGS=--record`` ran once in a fresh
+clone of ``6ba1f21`` with an empty build folder, with nothing mended or
+restarted. It rebuilt release 1.0 into a third final database, its timing
+ECO ending as ``eco-07`` did. The ECO (``saturation-07``) routed with no
+violation at the first attempt.
+
+The ECO's sign-off run ``signoff-12``, with ``--record``, ended SIGNOFF PASS
+with 29 passed, at +10.6 ps setup and +1.41 ps hold at FF, with 259 nets
+routed again. Its figures replaced those of ``signoff-11`` in
+``runs/signoff.csv``, and release 1.1 was named by commit ``6716542`` on this
+database. The release 1.0 sign-off run of this rebuild (``signoff-13``) was
+still running when the session that ran it ended, and has no verdict.
+
+The machine of ``rebuild-06`` was slower than that of ``rebuild-05``. The whole ``make signoff`` took 2 h 50 min to
+release 1.0's views, 1 h 4 min for the ECO through its views and 94 minutes
+for the ECO's sign-off run.
+
+Record: `Sixth clean rebuild: release 1.0 and release 1.1 from one make
+signoff <rebuild_06.rst>`_.
+
+rebuild-07: release 1.1
+-----------------------
+
+``make signoff THREADS=14 ECO_SIGNOFF_FLAGS=--record`` ran in a fresh clone
+of ``9cacaea`` with an empty build folder, on a new machine. A first start
+with ``--record --release``, which the sign-off command refuses, was stopped
+before any stage ran again. Every stage through detailed routing wrote the
+same database as in ``rebuild-06``. The timing ECO, from the same routed
+database, wrote a fourth final database.
+
+The ECO (``saturation-08``) routed with no violation. Its sign-off run
+``signoff-14``, with ``--record``, ended SIGNOFF PASS at +10.7 ps setup and
++1.41 ps hold at FF, with 258 nets routed again, and every project check on
+it passed. Release 1.0's sign-off run on the rebuilt start, ``signoff-15``,
+then ended SIGNOFF PASS with its record check meeting the figures of
+``signoff-09``, and every project check on it passed. ``make signoff`` ended
+with exit 0. ``make check-views`` passed on the ECO's database, and its LEF
+equals that of its start.
+
+This ECO database is release 1.1. Its release run ``signoff-16``
+(``signoff run signoff/erding_sfp_saturation.toml --release`` at ``79151c9``
+on the same databases) ended SIGNOFF PASS with 30 checks passed, the record
+among them (18 of 18 against the row of ``signoff-14``). Antenna, rebuilt,
+levels and faults were not applicable. Its layout picture
+(``runs/release_1_1_layout.png``) is the same file as the pictures of the
+ECOs of ``rebuild-05`` and ``rebuild-06``.
+
+The stages took 1 h 45 min to release 1.0's views, 33 minutes for the ECO
+through its views, 49 minutes for the ECO's sign-off run and 45 minutes for
+release 1.0's, 4 h 12 min in all.
+
+Record: `Seventh clean rebuild: both releases signed off from one make
+signoff <rebuild_07.rst>`_.
+
+Final databases
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Final DEF (SHA-256)
+   * - release 1.0 (``rebuild-04``, and the rebuild of ``d9d99fe``)
+     - ``cf1defff768617a03e405b44e04d0c4e6b442a0debb583db4bd8531bc57806a9``
+   * - release 1.0 rebuilt in ``rebuild-05``
+     - ``df7d03bdac4ca7b2bc847c61fe9e1a8fd1790fbfb66f7960923a544f6a32c0c5``
+   * - release 1.0 rebuilt in ``rebuild-06``
+     - ``9160eb9a288a2456628873aa98f0ba17c61c24d7fc5e948e00d06f124ef95b7d``
+   * - release 1.0 rebuilt in ``rebuild-07``
+     - ``82d230582dcdb20078d17aee1286416fd2efda148326941e9d77ce5cfe392907``
+   * - ECO of ``rebuild-05`` (``signoff-11``)
+     - ``bca6e0d87bf3b6e772f4e090d88ff43cf1cb0ae481ad9c9a85ac2b06d2349320``
+   * - ECO of ``rebuild-06`` (``signoff-12``)
+     - ``cf9e23e9bbf511dde36ddc96640b43572f59c8ac1ede34324979e860ebd1f842``
+   * - release 1.1, ECO of ``rebuild-07`` (``signoff-14``)
+     - ``f216add621b6a0446745367faa44648479d96b4c1d70e12811e365fd145a6373``
