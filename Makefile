@@ -23,7 +23,7 @@ SIGNOFF_FLAGS ?=
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 
 .PHONY: synth floorplan scan slices global-place place check-global-place check-floorplan early clean FORCE
-.PHONY: cts global-route clock-route route eco vt-trim final views gds lef liberty netlist spef sdc
+.PHONY: cts global-route clock-route clock-trim route eco vt-trim final views gds lef liberty netlist spef sdc
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -33,7 +33,8 @@ global-place: $(BUILD_DIR)/5_1_global_place.odb
 place: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place.png
 cts: $(BUILD_DIR)/6_cts.odb $(REPORTS)/6_cts_clocks_slow.txt $(REPORTS)/6_cts_clocks_fast.txt
 global-route: $(BUILD_DIR)/7_1_global_route.odb
-clock-route: $(BUILD_DIR)/7_1_clock_route.odb
+clock-route: $(BUILD_DIR)/7_1_clock_wires.odb
+clock-trim: $(BUILD_DIR)/7_1_clock_route.odb
 route: $(BUILD_DIR)/7_route.odb
 eco: $(BUILD_DIR)/7_2_eco.odb
 vt-trim: $(BUILD_DIR)/7_3_vt_trim.odb
@@ -146,14 +147,23 @@ $(BUILD_DIR)/7_1_global_route.odb: $(STAMPS)/global_route.sum
 	@echo "Global routing"
 	$(OPENROAD) flow/global_route.tcl > $(LOGS)/7_1_global_route.log 2>&1 || { tail -20 $(LOGS)/7_1_global_route.log; exit 1; }
 
-# Clock routing, and the trims of macro taps and port-register clock drivers on the routed clock wires
+# Clock routing
 $(STAMPS)/clock_route.sum: $(BUILD_DIR)/7_1_global_route.odb FORCE
 	$(call checksum,,$(BUILD_DIR)/7_1_global_route.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/clock_route.tcl)
 
-$(BUILD_DIR)/7_1_clock_route.odb: $(STAMPS)/clock_route.sum
+$(BUILD_DIR)/7_1_clock_wires.odb: $(STAMPS)/clock_route.sum
 	@echo "Clock routing"
 	$(OPENROAD) flow/clock_route.tcl > $(LOGS)/7_1_clock_route.log 2>&1 || { tail -20 $(LOGS)/7_1_clock_route.log; exit 1; }
-	@grep -E "done in|ahead|after the mean|Trimmed" $(LOGS)/7_1_clock_route.log
+	@grep -E "done in|Routing" $(LOGS)/7_1_clock_route.log
+
+# Trims of macro taps and port-register clock drivers on the routed clock wires
+$(STAMPS)/clock_trim.sum: $(BUILD_DIR)/7_1_clock_wires.odb FORCE
+	$(call checksum,,$(BUILD_DIR)/7_1_clock_wires.odb $(BUILD_DIR)/7_1_clock_wires.spef $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/clock_trim.tcl)
+
+$(BUILD_DIR)/7_1_clock_route.odb: $(STAMPS)/clock_trim.sum
+	@echo "Clock trims"
+	$(OPENROAD) flow/clock_trim.tcl > $(LOGS)/7_1_clock_trim.log 2>&1 || { tail -20 $(LOGS)/7_1_clock_trim.log; exit 1; }
+	@grep -E "done in|ahead|after the mean|Trimmed|left as it is" $(LOGS)/7_1_clock_trim.log
 
 # Detailed routing
 $(STAMPS)/route.sum: $(BUILD_DIR)/7_1_clock_route.odb FORCE
@@ -165,7 +175,7 @@ $(BUILD_DIR)/7_route.odb: $(STAMPS)/route.sum
 
 # Timing ECO on the routed database
 $(STAMPS)/eco.sum: $(BUILD_DIR)/7_route.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/7_route.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/eco.tcl)
+	$(call checksum,,$(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/eco.tcl)
 
 $(BUILD_DIR)/7_2_eco.odb: $(STAMPS)/eco.sum
 	@echo "Timing ECO"
@@ -347,6 +357,26 @@ correlate-rc:
 	  grep -E "^(Read|Wire|[0-9]+ |No path)|done in" $(LOGS)/correlate_rc_$$stage.log || true; \
 	done
 	$(if $(filter compare,$(CORRELATE_STAGES)),@cat $(CORRELATE_DIR)/correlation.txt)
+
+# Hold margins per class: each stage estimate and the routed extraction timed at FF and SS,
+# one openroad session a database and corner, then compared by endpoint
+HOLD_CORRELATE_DIR ?= $(BUILD_DIR)/correlate_hold
+HOLD_CORRELATE_STAGES ?= placement:$(CTS_DB) global_route:$(GRT_DB)
+.PHONY: correlate-hold
+correlate-hold:
+	@mkdir -p $(LOGS) $(HOLD_CORRELATE_DIR)
+	@for corner in fast slow; do \
+	  for job in routed: $(HOLD_CORRELATE_STAGES); do \
+	    label=$${job%%:*}; database=$${job#*:}; side=$$([ $$label = routed ] && echo routed || echo stage); \
+	    log=$(LOGS)/correlate_hold_$${label}_$$corner.log; \
+	    echo "Hold correlation, $$label at $$corner, log in $$log"; \
+	    CORRELATE_SIDE=$$side CORRELATE_DIR=$(HOLD_CORRELATE_DIR) TIMING_CORNER=$$corner \
+	      STAGE_PARASITICS=$$label STAGE_DB=$$database ROUTED_DB=$(ROUTED_DB) ROUTED_SPEF=$(ROUTED_SPEF) \
+	      $(OPENROAD) flow/correlate_hold.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    grep -E "^(Read|Wrote|[0-9]+ )|done in" $$log || true; \
+	  done; \
+	done
+	@CORRELATE_SIDE=compare CORRELATE_DIR=$(HOLD_CORRELATE_DIR) $(OPENROAD) flow/correlate_hold.tcl
 
 # Floorplan and scan check on the placed database
 check-floorplan: $(if $(CHECK_DB),$(CHECK_DB),$(BUILD_DIR)/5_place.odb)

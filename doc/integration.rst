@@ -225,15 +225,14 @@ and each macro has a feed point of each net within 1.2 um of its outline. The
 chip grid must keep its M8 rails at this pitch or finer. The feed points are
 listed in the sign-off configuration and checked by ``make check-feeds``.
 
-The limit for static IR drop is 3% per rail at SS, which is 18.9 mV at
-0.63 V. The drops of the chip grid and of the block add, so the limit is
-shared between the two levels. The block takes the drop that its sign-off
-run measures on its worst rail, and the chip grid gets the rest. Each macro
-is counted at 3 mW, which is 4.8 mA at 0.63 V, or 38 mA for the eight macros
-of F = 4.
+The block's limit for static IR drop is 3% per rail at SS, which is 18.9 mV
+at 0.63 V, measured from the feed points above. The project hardens one
+level, so the drop of the chip grid above M7 is the chip's own budget, and
+it adds to the block's drop at every strap. Each macro is counted at 3 mW,
+which is 4.8 mA at 0.63 V, or 38 mA for the eight macros of F = 4.
 
 The sign-off run ``signoff-09``, on the final database of ``rebuild-04``,
-measured the figures below.
+measured the figures below (``signoff-14`` read the same on release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +244,6 @@ measured the figures below.
      - 103.7 mW
    * - Static drop of the block, worst rail
      - 2.13% (13.4 mV)
-   * - Share left to the chip grid at the block's straps
-     - 0.87% (5.5 mV)
 
 Bank macros
 -----------

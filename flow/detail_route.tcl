@@ -49,3 +49,8 @@ global_connect
 report_design_area
 
 write_db $build_dir/7_route.odb
+
+# Extract the routed wires, after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/7_route.spef

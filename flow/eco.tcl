@@ -9,14 +9,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFHx3* SDFHx4*}
 set_dont_use $dont_use
 
-# Extract the routed wires at both corners
-# The kit has one set of extraction rules, so both corners read the same parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/7_route.spef
+# Read the routed wires' parasitics at both corners
+# The kit has one set of extraction rules, so both corners read the same parasitics. They come
+# from the routing stage's own session, since extraction here would order every wire anew.
 read_spef -corner slow $build_dir/7_route.spef
 read_spef -corner fast $build_dir/7_route.spef
-step_done "Extraction"
+step_done "Parasitics"
 
 # Report timing before the ECO
 proc report_slack {stage} {
@@ -58,11 +56,6 @@ puts "Registers and clock cells held: [llength $held]"
 # Take out the fill to free the sites
 remove_fillers
 global_route -start_incremental
-
-# Give each tie load a tie cell of its own, and repair slew, capacitance and fanout
-# A single tie cell drove 170 loads at 745 ps of slew.
-repair_tie_fanout -separation 1.0 [join $tie_low /]
-repair_tie_fanout -separation 1.0 [join $tie_high /]
 
 # Repair slew with a margin. Sign-off's extraction of route-03 read 7 pins up to 329 ps against the
 # 320 ps limit, which the flow's own parasitics showed inside it.
@@ -198,6 +191,7 @@ global_connect
 write_db $build_dir/7_2_eco.odb
 
 # Report timing after the ECO on fresh parasitics
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/7_2_eco.spef
 read_spef -corner slow $build_dir/7_2_eco.spef

@@ -191,6 +191,75 @@ for {set round 0} {$round < 12 && $spread > $spread_target} {incr round} {
     [get_full_name $first_pin] [get_full_name $last_pin]]
 }
 set after [report_slack "After clock cell swaps"]
+
+# Raise the Vt of cells with setup slack to spare
+# Each round moves every signal cell whose worst setup slack at SS is above the round's floor one
+# flavour up (SLVT to LVT, LVT to RVT), then takes the swaps back along every path that fell
+# under the margin. The routed ECO's slack here was within 0.3 ps of sign-off's in rebuild-07,
+# so the margin of 8 ps is the trim margin with room for the models' interpolation. Clock cells
+# keep their flavour, since a swap there moves the tree.
+set recovery_margin 8.0
+set higher_flavour {SL L L R}
+set recovered 0
+foreach floor {200.0 120.0 60.0 30.0} {
+  set swapped_here [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> kind flavour] || [string match ICG* $kind]} {
+      continue
+    }
+    set worst ""
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+        break
+      }
+      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$clock_cell || $worst eq "" || $worst < $floor} {
+      continue
+    }
+    dict set swapped_here [$inst getName] $master
+  }
+
+  # Swap after every slack is read, since a swap between reads makes the timer update each time
+  dict for {name master} $swapped_here {
+    regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> kind flavour
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster ${kind}_ASAP7_75t_[dict get $higher_flavour $flavour]]
+  }
+  set taken_back 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set short [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $recovery_margin -sort_by_slack]
+    if {[llength $short] == 0} {
+      break
+    }
+    foreach path_end $short {
+      foreach point [get_property $path_end points] {
+        set cell [get_property [get_property $point pin] full_name]
+        set name [string range $cell 0 [expr {[string last / $cell] - 1}]]
+        if {[dict exists $swapped_here $name]} {
+          [$block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $swapped_here $name]]
+          dict unset swapped_here $name
+          incr taken_back
+        }
+      }
+    }
+  }
+  incr recovered [dict size $swapped_here]
+  puts [format "Floor %.0f ps: %d cells one flavour up, %d taken back" $floor [dict size $swapped_here] $taken_back]
+}
+set after [report_slack "After Vt recovery"]
+if {[lindex $after 0] < min($recovery_margin, [lindex $before 0])} {
+  error "Vt recovery left SS setup at [lindex $after 0] ps"
+}
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $report_dir/7_3_vt_trim_endpoints.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $report_dir/7_3_vt_trim_hold_endpoints.txt
 
@@ -233,4 +302,5 @@ puts $summary "vt_swaps $swapped"
 puts $summary [format "clock_spread_before_ps %.1f" $spread_before]
 puts $summary [format "clock_spread_after_ps %.1f" $spread]
 puts $summary "clock_cell_swaps $clock_swaps"
+puts $summary "vt_recovery_swaps $recovered"
 close $summary
