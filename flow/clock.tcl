@@ -791,14 +791,12 @@ repair_timing -setup -repair_tns 20 -skip_gate_cloning -max_utilization 75
 step_done "Setup repair"
 
 # Repair hold at both corners with the hold buffers HB1 to HB4 freed. The platform bars them
-# with the other weak xp cells to ease routing, and sign-off bars no kit cell. With BUFx2
-# cells alone and a margin of 20 ps, hold repair added 7% of area and stopped at -50.8 ps.
-# The margin stays at 10 ps, which left 19 endpoints under 5 ps on the global routes of
-# cts-02. A direct scan hop on one leaf has only about 18 ps of hold slack at FF, so a
-# margin of 20 ps put a buffer on nearly every hop (14,728 hold cells against 10,004) and
-# took SS setup from -15 to -92 ps in a bank loop.
+# with the other weak xp cells to ease routing, and sign-off bars no kit cell. The margins are
+# the 95% points of the routed figures' loss against placement estimates in release 1.1 (7 ps
+# on scan hops, 12 ps on macro inputs, 19 ps on functional paths), since global routing repairs
+# hold again on closer estimates.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10 -max_utilization 75
+repair_hold_by_class 7.0 12.0 19.0 -max_utilization 75
 step_done "Hold repair"
 
 # Delay each register pin that hold repair left within 5 ps of its hold check by a hold

@@ -22,9 +22,11 @@ foreach inst [$block getInsts] {
 # Sign-off holds every register on a port path within 5% of the period (46.9 ps) of its clock's
 # mean arrival at each corner. On rebuild-02 one of 368 core_clk port registers, bank 2's
 # older_word[58] at the end of a scan chain, came 47.9 ps after the mean at SS. For each register
-# more than 38 ps late at SS, the clock cells above it are tried in turn, up to three, in every
-# size and Vt of their kind, and each keeps the one that brings the register nearest 25 ps after
-# the mean, until it is within 30 ps. On the routed wires a larger leaf buffer alone made that
+# more than 4% of its clock's period late at SS (37.5 ps on core_clk), the clock cells above it
+# are tried in turn, up to three, in every size and Vt of their kind, and each keeps the one that
+# brings the register nearest 2.7% of the period after the mean (25 ps), until it is within 5 ps
+# of that. A fixed 38 ps resized the cfg_clk tree's root buffers in dev-12, although cfg_clk's
+# 5% is 93.8 ps. On the routed wires a larger leaf buffer alone made that
 # register 5 ps later, because it loads the weak clock gate above it, so no size is taken
 # without measuring it. Sizing keeps every net, so the routed parasitics still apply.
 set port_clock_pins [dict create]
@@ -67,8 +69,6 @@ set clock_cell_sizes {
   {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 }
-set port_late_limit 38.0
-set port_target 25.0
 set port_resized 0
 set arrivals [dict create]
 dict for {name iterm} $port_clock_pins {
@@ -76,6 +76,9 @@ dict for {name iterm} $port_clock_pins {
   dict set arrivals [get_name [lindex [get_property $pin clocks] 0]] $name [get_property $pin arrival_max_rise]
 }
 dict for {clock clock_arrivals} $arrivals {
+  set period [get_property [get_clocks $clock] period]
+  set port_late_limit [expr {0.04 * $period}]
+  set port_target [expr {0.027 * $period}]
   set values [dict values $clock_arrivals]
   set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
   puts [format "%d port registers of %s, mean clock arrival %.1f ps at SS, %.1f ps to %.1f ps" \

@@ -69,10 +69,11 @@ estimate_parasitics -global_routing
 report_slack "After setup repair"
 
 # Repair slew again, since setup repair leaves misses behind (186 in one run), then hold at
-# both corners with the hold buffers freed, as for the clock tree
+# both corners with the hold buffers freed, as for the clock tree. The margins are the 99%
+# points of the routed figures' loss against global-route estimates in release 1.1.
 repair_design
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -verbose -max_utilization 80
+repair_hold_by_class 8.0 9.0 12.0 -max_utilization 80
 set_dont_use $dont_use
 global_route -start_incremental
 detailed_placement

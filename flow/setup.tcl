@@ -72,6 +72,32 @@ proc early_arrival {pin_name corner} {
   return $early
 }
 
+# Repair hold with a margin for each class of endpoint, each class measured against the routed
+# figures (hold correlation record). repair_timing takes one margin, so the classes with the
+# smaller margins are held out by hold-only false paths while the larger margin is repaired.
+proc repair_hold_by_class {scan_margin macro_margin functional_margin args} {
+  set scan_pins [get_pins -hierarchical */SI]
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend macro_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  set_false_path -hold -to [concat $scan_pins $macro_pins]
+  puts "Hold repair of functional endpoints at $functional_margin ps"
+  repair_timing -hold -hold_margin $functional_margin {*}$args
+  unset_path_exceptions -hold -to $macro_pins
+  puts "Hold repair of macro inputs at $macro_margin ps"
+  repair_timing -hold -hold_margin $macro_margin {*}$args
+  unset_path_exceptions -hold -to $scan_pins
+  puts "Hold repair of scan inputs at $scan_margin ps"
+  repair_timing -hold -hold_margin $scan_margin {*}$args
+}
+
 # Report the time of each step
 set step_start [clock seconds]
 # With STEP_CHECKSUM_DIR set, each step also writes the database and prints its SHA-256, so

@@ -201,8 +201,9 @@ set after [report_slack "After clock cell swaps"]
 set recovery_margin 8.0
 set higher_flavour {SL L L R}
 set recovered 0
-foreach floor {200.0 120.0 60.0 30.0} {
+foreach floor {200.0 120.0 80.0 50.0} {
   set swapped_here [dict create]
+  set floor_wns [sta::worst_slack -max -corner slow]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> kind flavour] || [string match ICG* $kind]} {
@@ -210,15 +211,22 @@ foreach floor {200.0 120.0 60.0 30.0} {
     }
     set worst ""
     set clock_cell 0
+    # Read the output's slack and that of each input net's driver, since a swap changes the
+    # input's capacitance and so every path through the driver
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [lsearch {POWER GROUND} [$net getSigType]] >= 0} {
         continue
       }
-      if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      if {[$net getSigType] eq "CLOCK"} {
         set clock_cell 1
         break
       }
-      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+      set pin_iterm [expr {[$iterm isOutputSignal] ? $iterm : [$net getFirstOutput]}]
+      if {$pin_iterm eq "NULL"} {
+        continue
+      }
+      set slack [get_property [get_pins "[[$pin_iterm getInst] getName]/[[$pin_iterm getMTerm] getName]"] slack_max]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
       }
@@ -243,15 +251,29 @@ foreach floor {200.0 120.0 60.0 30.0} {
     }
     foreach path_end $short {
       foreach point [get_property $path_end points] {
-        set cell [get_property [get_property $point pin] full_name]
-        set name [string range $cell 0 [expr {[string last / $cell] - 1}]]
-        if {[dict exists $swapped_here $name]} {
-          [$block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $swapped_here $name]]
-          dict unset swapped_here $name
-          incr taken_back
+        set iterm [lindex [sta::sta_to_db_pin [get_property $point pin]] 0]
+        if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set name [[$load getInst] getName]
+          if {[dict exists $swapped_here $name]} {
+            [$load getInst] swapMaster [[ord::get_db] findMaster [dict get $swapped_here $name]]
+            dict unset swapped_here $name
+            incr taken_back
+          }
         }
       }
     }
+  }
+  # Take the whole round back if setup ends under the margin, or under the round's start
+  if {[sta::worst_slack -max -corner slow] < min($recovery_margin, $floor_wns) - 0.01} {
+    dict for {name master} $swapped_here {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+    puts [format "Floor %.0f ps: taken back whole, %d paths still under the margin" $floor \
+      [llength [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $recovery_margin]]]
+    break
   }
   incr recovered [dict size $swapped_here]
   puts [format "Floor %.0f ps: %d cells one flavour up, %d taken back" $floor [dict size $swapped_here] $taken_back]
