@@ -179,7 +179,7 @@ $(STAMPS)/eco.sum: $(BUILD_DIR)/7_route.odb FORCE
 
 $(BUILD_DIR)/7_2_eco.odb: $(STAMPS)/eco.sum
 	@echo "Timing ECO"
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/7_2_eco.log 2>&1 || { tail -20 $(LOGS)/7_2_eco.log; exit 1; }
+	ECO_LOG=$(LOGS)/7_2_eco.log $(OPENROAD) flow/eco.tcl > $(LOGS)/7_2_eco.log 2>&1 || { tail -20 $(LOGS)/7_2_eco.log; exit 1; }
 	@cat $(REPORTS)/7_2_eco_summary.txt
 
 # Setup trim by Vt swaps on the routed ECO

@@ -54,13 +54,31 @@ then its SPEF, the ECO reads that SPEF, and clock routing writes the routed
 clocks before it extracts them for the trims, which run in a session of
 their own.
 
+The ECO on release 1.2's routed database
+----------------------------------------
+
+In ``dev-12`` detailed routing writes ``7_route.odb`` before it extracts
+the SPEF, and the ECO reads that SPEF. The ECO found setup at -7.6 ps and
+hold at -15.6 ps at FF on the routed wires, resized or swapped 18 cells,
+added 59 buffers for slew and 491 hold buffers, and stripped 1,070 nets, none
+of them a clock net. Detailed routing then reported no ``pin not visited``
+and no broken net, and ran its first two iterations down to 989 and 64
+violations, which supports the cause found above.
+
+In its third iteration the router stopped with ``DRT-1231 Pin
+registers.z_origin\[13\]_reg/D does not have access point``, the stop that
+``rebuild-05`` met too. The ECO now strips the signal nets of the cells
+within 1.5 um of such a pin as well, counts them as rerouted, and routes
+again, up to five times, and it stops if a clock net lies there.
+
 What is open
 ------------
 
-The cause of the broken nets rests on the comparison above and on the
-fact that release 1.1's flow showed it only where mirroring did not strip a
-net. The ECO of release 1.2 on its own routed database, run twice with step
-checksums, is the test of both findings; its result is in the record of
-the release's build. The repair tie step was also taken out of the ECO,
-since on a routed database it replaced 177 tie cells that global routing had
-already placed.
+The two runs of the new ECO from one routed database, with a checksum after
+each step, were not run in this session: the first runs on release 1.2's
+routed database inside the build, and the second needs the 25 GB that the
+build and the sign-off run took. The ECO's two starts in ``dev-12`` (before
+and after the pin-access change) printed the same counts through the first
+routing iteration, which is no checksum test. The repair tie step was also taken out of the ECO, since on a
+routed database it replaced 177 tie cells that global routing had already
+placed.
