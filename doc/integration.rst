@@ -289,6 +289,49 @@ For the chip this means:
 - The figures of release 1.1 come from its own sign-off run, named in the
   README, and differ from those of release 1.0 where the table there says.
 
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function, outline, pins and their order,
+slices, supply grid, constraints and scan chains, and its LEF must equal
+release 1.1's: ``make check-views`` compares the LEF's size and pins, shape
+by shape, with ``tests/cases/lef_pins/release_1_1.txt``, which
+``flow/lef_pins.py`` wrote from release 1.1's LEF view. The clock trees are
+built anew (cloned clock gates under a designed trunk, architecture, section
+Release 1.2: clock and hold recovery), so the clock arrival at the
+registers moves. Release 1.2 is therefore not a drop-in for a chip whose
+tree is balanced to release 1.1: balance your tree again to release 1.2's
+insertion delays and use its own timing models.
+
+The table gives the core_clk insertion from the clock pin on the routed
+database of the development build ``dev-12``, before its post-route ECO,
+which changes no clock net. Release 1.2 is not signed off, and these
+figures are to be replaced by those of its recorded sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock sinks
+     - SS (ps)
+     - FF (ps)
+   * - ``core_clk`` registers, release 1.1 (``signoff-14``'s database)
+     - 439.7 to 552.8, mean 501.5 (gated)
+     - 270.9 to 357.7, mean 310.1 (gated)
+   * - ``core_clk`` registers, release 1.2 (``dev-12``)
+     - 401.8 to 483.2, mean 445.3 (gated); 383.4 to 459.8 (ungated)
+     - 268.1 to 327.9, mean 297.3 (gated); 260.6 to 315.9 (ungated)
+   * - ``core_clk`` macro clock pins, release 1.2 (``dev-12``)
+     - 401.9 to 428.3
+     - 264.3 to 287.8
+
+Both rows are measured from the ``core_clk`` pin by ``flow/clock_branches.tcl``
+with the repair constraints, so they read higher than the clock check's
+figures in section Clocks, which count from the first tree cell. A chip
+balanced to release 1.1 would see release 1.2's gated registers about 56 ps
+earlier at SS and 13 ps earlier at FF, which eats into the hold margin at the
+block's outputs.
+
 Basis of the figures
 --------------------
 

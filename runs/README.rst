@@ -651,3 +651,80 @@ that decided something.
      - 
      - 
      - ``rebuild_07.rst``
+   * - ``baseline-1.1``
+     - final database of ``saturation-08`` (release 1.1)
+     - hold cells by role (15,787), power by group at SS (103.674 mW, equal to ``signoff-14``), core_clk insertion by branch kind
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 167,499
+     - 
+     - ``baseline_1_1.rst``
+   * - ``hold-corr-01``
+     - ``rebuild-07``, release 1.0 flow
+     - hold at FF and SS on the tree stage and global-route estimates against the routed extraction, by class of endpoint
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``hold_correlation.rst``
+   * - ``eco-09``
+     - ``rebuild-07``'s ``7_route.odb``
+     - release 1.1's ECO twice with step checksums on 7 threads: steps 1 to 7 equal, step 8 differs in one cell's orientation from ``optimize_mirroring``
+     - -11.5 before
+     - 
+     - -8.8 before
+     - 
+     - 
+     - 
+     - 
+     - ``eco_repeat.rst``
+   * - ``eco-10``
+     - ``rebuild-07``'s ``7_route.odb``
+     - first ECO without mirroring: 653 nets stripped, detailed routing broke 7,816 untouched nets that extraction had rewritten, segmentation fault
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco_repeat.rst``
+   * - ``cr-01``
+     - ``rebuild-07``'s ``7_1_global_route.odb``
+     - clock nets alone routed (3,274 nets, 25 minutes on 4 threads, 0 violations); taps 17.9 to 38.7 ps ahead at SS and 13.5 to 26.2 ps at FF on the routed clock wires
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``dev_12.rst``
+   * - ``cts-05`` to ``cts-09``
+     - release 1.2, ``dev-12``'s placement
+     - clock tree trials: cloned gates, designed trunk, branch buffers, scan order by leaf; ``cts-09`` 1,226 hold buffers
+     - -19.6
+     - -0.70
+     - +3.8
+     - 
+     - 
+     - 155,588
+     - 
+     - ``clock_tree_trials.rst``
+   * - ``dev-12``
+     - release 1.2 (release 1.1's RTL merged)
+     - development build through the ECO; routed: setup -7.6 ps, hold -15.6 ps before the ECO; 1,834 hold cells at routing
+     - -7.6 routed
+     - -0.012
+     - -15.6 routed
+     - 0
+     - 0
+     - 
+     - 
+     - ``dev_12.rst``

@@ -1,0 +1,104 @@
+Development build of release 1.2
+================================
+
+``dev-12`` is the first build of release 1.2 through routing: release 1.1's
+merged RTL, synthesized and placed anew, with the clock tree of cloned gates
+(``clock_tree_trials.rst``, ``cts-09``), clock routing before signal routing,
+and the ECO without mirroring. It ran ``make final THREADS=8`` in a copy of
+the working tree (commits ``aef0d6b`` to ``9564057``, with the flow files of
+each stage as they stood when the stage started), restarted at the clock tree
+stage once for the cfg_clk gates, at clock routing once for the split into
+routing and trims, and at the ECO twice. It is not a clean build and carries
+no sign-off verdict.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Placement
+     - 
+     - 146,893 cells, 59.45%, setup +1.1 ps on estimates
+   * - Clock tree (``cts-09``)
+     - 16 min
+     - 1,908 gates from 393, 1,226 hold buffers, setup -19.6 ps (TNS -702 ps), hold +3.8 ps
+   * - Global routing and repair
+     - 12 min
+     - setup -38.0 ps before repair and 0.0 after, hold +4.9 ps, no overflow
+   * - Clock routing
+     - 16 min
+     - 2,326 clock nets, 0 violations after 4 iterations
+   * - Clock trims
+     - 2 min
+     - taps 14.3 to 30.4 ps ahead at SS and 11.5 to 20.0 ps at FF, none trimmed; four cfg_clk clock buffers resized for port registers 42 to 44 ps late
+   * - Detailed routing
+     - 40 min
+     - 0 violations; every clock net's wire changed
+   * - ECO
+     - 
+     - setup -7.6 ps and hold -15.6 ps at FF on the routed wires; 491 hold buffers, 59 slew buffers, 18 Vt swaps, 1,070 nets to route; stopped twice on ``DRT-1231``
+
+On the routed wires the hold cells number 1,834 (1,812 from the clock tree
+stage, 16 from global routing and 6 tap delay cells, ``dev_12/hold_cells_route.txt``),
+against 15,787 in release 1.1's final database. The ECO adds 491, so the
+release comes to about 2,300 hold cells before the Vt trim, under the target
+of 7,800.
+
+Clock tree on the routed wires
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (final)
+     - Release 1.2 (``dev-12``, routed)
+   * - Gated registers at SS, mean and spread
+     - 501.5 ps, 113.1 ps
+     - 445.3 ps, 81.4 ps
+   * - Gated registers at FF, mean and spread
+     - 310.1 ps, 86.9 ps
+     - 297.3 ps, 59.8 ps
+   * - All core_clk registers at SS, spread
+     - 
+     - 99.8 ps
+   * - Mean derate cost on the worst 20,000 setup paths
+     - 42.0 ps
+     - 21.5 ps
+   * - Scan hops within one leaf
+     - 
+     - 13,619 of 15,616
+
+The spread of all registers, 99.8 ps at SS, meets the 120 ps bound but is
+not well under it. The ungated registers come 16 ps earlier than the gated
+ones on average, since their leaf buffers are faster than the gates.
+
+Findings
+--------
+
+- Clock routing alone took 16 minutes on 8 threads, mostly in the router's
+  pin access, which it computes for every cell. Its first trial, ``cr-01``,
+  routed release 1.1's 3,274 clock nets from ``rebuild-07``'s global routes
+  in 25 minutes on 4 threads and read the taps 17.9 to 38.7 ps ahead at SS
+  and 13.5 to 26.2 ps at FF. Its trim step stopped in legalization
+  (DPL-0036) with the fill still in the rows and kept a trim cell that no
+  size had bettered, both mended before ``dev-12``.
+- The signal routing changed the wire of every one of the 2,326 clock nets
+  (by length), because global routing gave the clock nets guides again and
+  the router routed them anew. The taps and port registers were trimmed on
+  the clock-only routes, so their final figures must come from the clock
+  check on the final database. Keeping the routed clock nets out of the
+  signal routing is open.
+- The port-register trim used a fixed 38 ps for both clocks and resized four
+  buffers of the cfg_clk tree, whose limit is 93.8 ps. The trim now scales
+  with each clock's period.
+- The ECO's first routing stopped on ``DRT-1231`` at
+  ``registers.z_origin\[13\]_reg/D`` in its third iteration. The first
+  repair stopped because a clock net lay beside the pin. The ECO now strips
+  the signal nets beside such a pin and routes again.
+- No ``pin not visited`` and no broken net appeared in the ECO's routing,
+  unlike ``eco-10`` (``eco_repeat.rst``).
