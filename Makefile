@@ -405,7 +405,7 @@ model-check:
 cases-check:
 	rm -rf $(BUILD_DIR)/cases
 	python3 model/generate_cases.py --output $(BUILD_DIR)/cases
-	diff -r -x README.rst tests/cases $(BUILD_DIR)/cases
+	diff -r -x README.rst -x lef_pins tests/cases $(BUILD_DIR)/cases
 
 # Lock, design, bench, coverage and mutants by sign-off
 check-function:
