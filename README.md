@@ -25,15 +25,16 @@ carries no date, and its SHA-256 identifies the release.
 |---|---|---|---|---|
 | 1.0 | `faf37a4` | `make signoff` | `signoff-09` (`--record`), `signoff-10` (`--release`) | `cf1defff768617a03e405b44e04d0c4e6b442a0debb583db4bd8531bc57806a9` |
 | 1.1, saturation status ECO | `79151c9` | `make signoff` (release 1.0, then the ECO from it) | `signoff-14` (`--record`), `signoff-16` (`--release`) | `f216add621b6a0446745367faa44648479d96b4c1d70e12811e365fd145a6373` |
-| 1.2, clock and hold recovery | head | `make signoff` | in progress, not signed off | none yet |
+| 1.2, clock and hold recovery | head | `make signoff` | not signed off; development build `dev-12` through the ECO | none yet |
 
 Release 1.0's RTL was frozen at `bc1ce06` and its flow files are those of
 `2718821`. Release 1.1 adds 40 cells to a rebuilt release 1.0 database and
 moves none, and its patches and ECO script stay at its commit. At the head
 its RTL, testbench and model are merged into `rtl/`, `tb/` and `model/`, and
-release 1.2 is built from them by the whole flow. The rebuilds are described
-in [Clean rebuilds](runs/rebuilds.rst), and every run is listed in
-[Runs](runs/README.rst).
+release 1.2 is built from them by the whole flow. To build an earlier
+release, check out its commit into an empty folder and run its make target
+there. The rebuilds are described in [Clean rebuilds](runs/rebuilds.rst),
+and every run is listed in [Runs](runs/README.rst).
 
 ## Targets and results
 
@@ -60,6 +61,25 @@ ECO of `rebuild-07`, with the checks that `make signoff` ran after each.
 | Mutants caught, all and control | 85%, 70% | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
 | ECO cells | 100 added, none moved | | 40 added, none moved |
 | Timing models (`check-views`) | 10 ps | within 0.5 ps (`rebuild-04`) | within 0.5 ps |
+
+### Release 1.2 so far
+
+Release 1.2 is not signed off. Its targets stand beside release 1.1's
+figures, and the measured column names the run. Figures of `dev-12` are on
+its routed database before the post-route ECO, from the pin, with the
+repair constraints, and are not sign-off figures.
+
+| Target | Goal | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| Hold cells, by `make hold-cells` | at most 7,800 | 15,787 (`baseline-1.1`) | 1,834 at routing, and the ECO adds 491 (`dev-12`) |
+| Cell area, sign-off's figure | at most 20,700 um2 | 21,350.7 um2 (`signoff-14`) | not measured by sign-off; 19,854 um2 of standard cells without fill and taps at routing (`dev-12`) |
+| Power at SS on the workload | at most 101.6 mW | 103.67 mW (`signoff-14`) | not measured |
+| Setup and hold, SS, TT, FF, both modes | met | met (`signoff-14`) | not signed off; routed setup -7.6 ps and FF hold -15.6 ps before the ECO (`dev-12`) |
+| Gated core_clk registers at SS, mean and spread | spread under 120 ps | 501.5 ps, 113.1 ps (`baseline-1.1`) | 445.3 ps, 81.4 ps; all registers 99.8 ps (`dev-12`) |
+| Derate cost on the worst 20,000 setup paths | | 42.0 ps (`baseline-1.1`) | 21.5 ps (`dev-12`) |
+| Post-route ECO's nets | only nets of changed cells | 128,262 (`rebuild-07`) | 1,070, no clock net, before pin-access repair (`dev-12`) |
+| ECO repeats from one routed database | equal databases | no (`eco-09`: `optimize_mirroring`) | not yet run twice |
+| Throughput, coverage, mutants | release 1.1's or above | 0.946, 0.954; 99.81%, 99.18%; 26 of 30, 18 of 20 | the same on the merged RTL (`make check-function` at the head) |
 
 ## What is closed and what is open
 
@@ -97,8 +117,19 @@ Open items and weaknesses:
 - Four of the five delay cells added on placement estimates (25 ps margin) sit on scan hops that may not need them.
 - The status bench cannot see a core reset clear the running flag, resets only once a clip reaches a port, and does not check the one-cycle `VIEW_BUSY` gap (Saturation status ECO, section Limits of the tests, at `79151c9`).
 
-Release 1.2 is not signed off and has no figures yet. Its open items stand
-in `tb/pending`.
+Release 1.2 is not signed off. Its RTL, bench, model and cases are release
+1.1's, merged at the head, and the bench, coverage, mutants and four-state
+checks pass on them. Its layout flow is in development, and these items are
+open:
+
+- No clean `make signoff` has run, so there is no recorded or release run, no final DEF checksum, and no sign-off figure for area, power, timing or the clock check.
+- `dev-12`'s ECO stopped twice in detailed routing on a pin without access point (`DRT-1231`); the second fix, which strips the signal nets beside such a pin, has not yet finished a run.
+- Signal routing changed the wires of every clock net, so clock nets are routed first but not yet frozen, and the taps and port registers were trimmed on clock-only routes.
+- The two runs of the new ECO from one routed database, with step checksums, are not run. `eco-09` found `optimize_mirroring` to be the step of release 1.1's ECO that does not repeat, and `eco-10` traced `eco-04`'s broken nets to extraction in the ECO's own session.
+- The hold margins per class come from release 1.1's databases (`hold-corr-01`) and are not yet measured again on release 1.2. The post-route ECO's margins are not measured.
+- The Vt recovery was tried on release 1.1's ECO database only (14,944 cells one flavour up, setup unchanged), not yet in a release 1.2 build.
+- All core_clk registers spread over 99.8 ps at SS, under the 120 ps bound but not well under it, since the ungated registers come 16 ps early.
+- Open items of the sign-off command stand in `tb/pending`, which the lock holds with the one row `*`. None is listed, because no whole sign-off run has judged release 1.2.
 
 ## Tools and use
 
@@ -110,12 +141,14 @@ the only sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run` with `THREADS=8`: model, cases, `signoff` lock, design, bench, coverage and mutants, four-state, the flow through global placement with its checks, `signoff --early` |
-| `make place`, `make final`, `make views` | placement, the final database through `cts`, `route`, `eco` and `vt-trim`, the hand-off views |
+| `make place`, `make final`, `make views` | placement, the final database through `cts`, `global-route`, `clock-route`, `clock-trim`, `route`, `eco` and `vt-trim`, the hand-off views |
 | `make signoff` | the whole flow, `signoff run`, and the project's checks |
 | `make check-floorplan check-slvt scan-shift four-state` | floorplan, SLVT share, scan shift, four-state reset |
 | `make check-slices check-feeds check-clocks check-views` | slices, feed points, clock spread and taps, views |
 | `make chip-slices` | the slice script on a chip database |
 | `make check-vt-trim-test`, `make bank-report` | Vt trim on an open net, bank loop endpoints |
+| `make hold-cells power-breakdown clock-branches` | hold cells by role, power by group from a sign-off run, core_clk insertion by branch kind |
+| `make correlate-hold`, `make correlate-rc` | hold and setup estimates of the stages against the routed extraction |
 | `signoff run signoff/erding_sfp.toml --only bench` | the testbench on the RTL |
 | `python3 model/generate_cases.py` | rewrites `tests/cases/` from the reference model |
 
