@@ -46,7 +46,10 @@ On the routed wires the hold cells number 1,834 (1,812 from the clock tree
 stage, 16 from global routing and 6 tap delay cells, ``dev_12/hold_cells_route.txt``),
 against 15,787 in release 1.1's final database. The ECO adds 491, so the
 release comes to about 2,300 hold cells before the Vt trim, under the target
-of 7,800.
+of 7,800. The standard cells without fill and taps take 19,854.3 um2 at
+routing, by the count's measure, which reads release 1.1's final database at
+sign-off's 21,350.7 um2, so the area goal of 20,700 um2 has about 850 um2 of
+room for the ECO.
 
 Clock tree on the routed wires
 ------------------------------

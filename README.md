@@ -72,7 +72,7 @@ repair constraints, and are not sign-off figures.
 | Target | Goal | Release 1.1 | Release 1.2 |
 |---|---|---|---|
 | Hold cells, by `make hold-cells` | at most 7,800 | 15,787 (`baseline-1.1`) | 1,834 at routing, and the ECO adds 491 (`dev-12`) |
-| Cell area, sign-off's figure | at most 20,700 um2 | 21,350.7 um2 (`signoff-14`) | not measured by sign-off; 19,854 um2 of standard cells without fill and taps at routing (`dev-12`) |
+| Cell area, sign-off's figure | at most 20,700 um2 | 21,350.7 um2 (`signoff-14`) | 19,854 um2 at routing before the ECO (`dev-12`), by the count script's measure, which reads release 1.1 at sign-off's 21,350.7 |
 | Power at SS on the workload | at most 101.6 mW | 103.67 mW (`signoff-14`) | not measured |
 | Setup and hold, SS, TT, FF, both modes | met | met (`signoff-14`) | not signed off; routed setup -7.6 ps and FF hold -15.6 ps before the ECO (`dev-12`) |
 | Gated core_clk registers at SS, mean and spread | spread under 120 ps | 501.5 ps, 113.1 ps (`baseline-1.1`) | 445.3 ps, 81.4 ps; all registers 99.8 ps (`dev-12`) |
@@ -119,7 +119,8 @@ Open items and weaknesses:
 
 Release 1.2 is not signed off. Its RTL, bench, model and cases are release
 1.1's, merged at the head, and the bench, coverage, mutants and four-state
-checks pass on them. Its layout flow is in development, and these items are
+checks pass on them. CI ended `ci: 10 passed, 0 failed` at `9374f9c` in a
+fresh clone with an empty `HOME` (998 s, beside a routing job). Its layout flow is in development, and these items are
 open:
 
 - No clean `make signoff` has run, so there is no recorded or release run, no final DEF checksum, and no sign-off figure for area, power, timing or the clock check.
