@@ -374,3 +374,74 @@ reading gave four findings (E1 to E4), and each changed the plan.
        (``82d23058...``), whose sign-off run ``signoff-15`` passed with its
        record check against ``signoff-09`` (setup +11.0 ps, FF hold
        +1.40 ps)
+
+Change review: clock and hold recovery
+--------------------------------------
+
+Release 1.2 rebuilds the block from release 1.1's RTL with the causes of its
+15,600 hold cells removed (Erding-SFP architecture, section Release 1.2:
+clock and hold recovery). The plan was read against the project's run
+records, its flow scripts and the kit's Liberty data, which gave four
+findings (H1 to H4), and each changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 13 26 7 26 23
+
+   * - Item
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - Clock nets frozen before the taps are set on routed wires
+     - Routing has always moved the macro taps further ahead (taps trimmed
+       to about 20 ps on estimates read 41 to 50 ps routed), and a tap at
+       36 ps on estimates reaches 52 to 66 ps once routed, while a Vt swap
+       of its buffer moves it only about 10 ps. Macro inputs need 58 ps of
+       hold at FF with uncertainty.
+     - high
+     - Clock nets are routed first, and the taps and port-register clock
+       drivers are trimmed on the routed clock parasitics before signal
+       routing.
+     - ``cr-01`` and ``dev-12``: clock nets routed alone, taps 14.3 to
+       30.4 ps ahead at SS and 11.5 to 20.0 ps at FF on those routes. Open:
+       the signal routing of ``dev-12`` changed every clock net's wire, and
+       the clock check has not run on a final database of release 1.2.
+   * - H2
+     - A cloned ICGx1 cannot drive its group
+     - An ICGx1 driving 24 registers (about 19 fF) gives about 170 ps of
+       output slew at TT against 60 ps, and about 150 ps of delay at SS.
+     - high
+     - Each clone is sized from ICGx2 to ICGx8DC to its load, and the tree's
+       aims are derived from the structure at its first trial.
+     - ``cts-05`` to ``cts-09``: 1,773 core_clk gates sized until their
+       registers see at most 40 ps at SS; ``dev-12`` routed: gated
+       registers 445.3 ps at SS with 81.4 ps of spread. Open: clock-pin slew
+       at TT in sign-off.
+   * - H3
+     - The ECO's non-repeat and its broken nets are unexplained
+     - Release 1.1's ECO read one routed database byte for byte and wrote
+       two databases, and the ECO without mirroring (``eco-04``) stopped
+       with 7,588 broken nets that it had not touched.
+     - medium
+     - Step checksums find the step that does not repeat, and the cause of
+       the broken nets is found before the new ECO is trusted.
+     - ``eco-09``: ``optimize_mirroring`` flips one cell differently;
+       ``eco-10``: in-session extraction rewrote the wires of 160,970 nets,
+       and ``dev-12``'s ECO, which reads a SPEF written after the database,
+       routed with no broken net. Open: two runs of the new ECO from one
+       routed database.
+   * - H4
+     - Release 1.2 is not a drop-in
+     - A chip balanced to release 1.1's mean register arrival (469.2 ps at
+       SS, 291.7 ps at FF on the clock check) would lose hold at the block's
+       outputs once the tree is shallower.
+     - medium
+     - The integration notes give release 1.2's insertion delays beside
+       release 1.1's and say that the chip's tree is balanced again, and
+       ``make check-views`` compares release 1.2's LEF pins with release
+       1.1's list.
+     - Integration notes, section Release 1.2, with ``dev-12``'s routed
+       figures. Open: ``make check-views`` on release 1.2's views.

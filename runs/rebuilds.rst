@@ -9,9 +9,11 @@ run is listed in `Runs <README.rst>`_, where the earlier rebuilds
 ``rebuild-01`` to ``rebuild-03`` are found as well.
 
 The recorded rebuilds used ``THREADS=14`` on 15 cores, because the flow's results
-repeat only at the same thread count. The timing ECO's detailed routing does
-not repeat exactly even then, and each rebuild after release 1.0 wrote a
-final DEF of its own (see Final databases).
+repeat only at the same thread count. The timing ECO does not repeat
+exactly even then, because ``optimize_mirroring`` flips cells differently
+from one run to the next (`Repeatability of the post-route ECO
+<eco_repeat.rst>`_), and each rebuild after release 1.0 wrote a final DEF
+of its own (see Final databases).
 
 rebuild-04: release 1.0
 -----------------------

@@ -89,7 +89,7 @@ with nothing open against a limit. These weaknesses are known:
 - `signoff-09` restarted `make signoff` at the Vt trim in the folder of `rebuild-04`, not from an empty one.
 - Hold at FF is met by 0.93 ps, and a chip timing the block flat may read less.
 - Because the timing ECO mirrors cells, it routes 128,262 nets again (23 minutes).
-- Its detailed routing at 14 threads does not repeat (`eco-07` against `eco-08`), for a reason not yet found.
+- It does not repeat at 14 threads (`eco-07` against `eco-08`), because `optimize_mirroring` flips a cell differently from run to run (`eco-09`).
 - Setup repair after routing only sizes cells and swaps Vt.
 - The Vt trim's spread step reads taps up to 44 ps with both corners loaded, where the clock check at SS reads under 40 ps and decides.
 - The Vt trim checks signal nets for lost wires but not clock nets, which sign-off's routing and LVS checks cover.
