@@ -113,9 +113,9 @@ proc footprint {master} {
 }
 set restored 0
 foreach inst $held {
-  set before [lindex [dict get $cells_before [$inst getName]] 0]
-  if {[footprint $before] ne [footprint [[$inst getMaster] getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster $before]
+  set original [lindex [dict get $cells_before [$inst getName]] 0]
+  if {[footprint $original] ne [footprint [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $original]
     incr restored
   }
 }

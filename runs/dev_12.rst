@@ -39,8 +39,8 @@ Stages
      - 40 min
      - 0 violations; every clock net's wire changed
    * - ECO
-     - 
-     - setup -7.6 ps and hold -15.6 ps at FF on the routed wires; 491 hold buffers, 59 slew buffers, 18 Vt swaps, 1,070 nets to route; stopped twice on ``DRT-1231``
+     - 61 min
+     - setup -7.6 ps and hold -15.6 ps at FF on the routed wires before, +5.6 ps and +5.1 ps after (SS hold +20.8 ps); 491 hold buffers, 59 slew buffers, 18 Vt swaps; 1,070 nets of changed cells and 90 neighbouring nets routed again, no clock net; 64 routing violations left
 
 On the routed wires the hold cells number 1,834 (1,812 from the clock tree
 stage, 16 from global routing and 6 tap delay cells, ``dev_12/hold_cells_route.txt``),
@@ -105,3 +105,14 @@ Findings
   the signal nets beside such a pin and routes again.
 - No ``pin not visited`` and no broken net appeared in the ECO's routing,
   unlike ``eco-10`` (``eco_repeat.rst``).
+- After the pin-access repair the router ran its 64 iterations and left 64
+  violations (36 shorts, 18 end-of-line keep-outs, 6 metal spacings and 4
+  others, ``dev_12/eco_drc.txt``), the count it had reached in its second
+  iteration. Release 1.1's ECO met such leftovers with a route repair step
+  that strips the nets around each violation and routes them again; the
+  flow of release 1.2 has no such step yet, so ``dev-12``'s database fails
+  the routing check.
+- The ECO's summary stopped on a variable that the step restoring resized
+  registers had overwritten, after the database and its SPEF were written.
+  The name is mended, and the later stages of ``dev-12`` took the written
+  database as it was.

@@ -74,10 +74,10 @@ repair constraints, and are not sign-off figures.
 | Hold cells, by `make hold-cells` | at most 7,800 | 15,787 (`baseline-1.1`) | 1,834 at routing, and the ECO adds 491 (`dev-12`) |
 | Cell area, sign-off's figure | at most 20,700 um2 | 21,350.7 um2 (`signoff-14`) | 19,854 um2 at routing before the ECO (`dev-12`), by the count script's measure, which reads release 1.1 at sign-off's 21,350.7 |
 | Power at SS on the workload | at most 101.6 mW | 103.67 mW (`signoff-14`) | not measured |
-| Setup and hold, SS, TT, FF, both modes | met | met (`signoff-14`) | not signed off; routed setup -7.6 ps and FF hold -15.6 ps before the ECO (`dev-12`) |
+| Setup and hold, SS, TT, FF, both modes | met | met (`signoff-14`) | not signed off; after the ECO, on the flow's extraction, setup +5.6 ps at SS and hold +5.1 ps at FF (`dev-12`) |
 | Gated core_clk registers at SS, mean and spread | spread under 120 ps | 501.5 ps, 113.1 ps (`baseline-1.1`) | 445.3 ps, 81.4 ps; all registers 99.8 ps (`dev-12`) |
 | Derate cost on the worst 20,000 setup paths | | 42.0 ps (`baseline-1.1`) | 21.5 ps (`dev-12`) |
-| Post-route ECO's nets | only nets of changed cells | 128,262 (`rebuild-07`) | 1,070, no clock net, before pin-access repair (`dev-12`) |
+| Post-route ECO's nets | only nets of changed cells | 128,262 (`rebuild-07`) | 1,070 of changed cells and 90 beside a pin without access, no clock net; 64 routing violations left (`dev-12`) |
 | ECO repeats from one routed database | equal databases | no (`eco-09`: `optimize_mirroring`) | not yet run twice |
 | Throughput, coverage, mutants | release 1.1's or above | 0.946, 0.954; 99.81%, 99.18%; 26 of 30, 18 of 20 | the same on the merged RTL (`make check-function` at the head) |
 
@@ -124,7 +124,7 @@ fresh clone with an empty `HOME` (998 s, beside a routing job). Its layout flow 
 open:
 
 - No clean `make signoff` has run, so there is no recorded or release run, no final DEF checksum, and no sign-off figure for area, power, timing or the clock check.
-- `dev-12`'s ECO stopped twice in detailed routing on a pin without access point (`DRT-1231`); the second fix, which strips the signal nets beside such a pin, has not yet finished a run.
+- `dev-12`'s ECO met a pin without access point (`DRT-1231`), stripped the 90 signal nets beside it and routed again, and then left 64 routing violations, which no step of release 1.2's flow repairs yet, so its database fails the routing check.
 - Signal routing changed the wires of every clock net, so clock nets are routed first but not yet frozen, and the taps and port registers were trimmed on clock-only routes.
 - The two runs of the new ECO from one routed database, with step checksums, are not run. `eco-09` found `optimize_mirroring` to be the step of release 1.1's ECO that does not repeat, and `eco-10` traced `eco-04`'s broken nets to extraction in the ECO's own session.
 - The hold margins per class come from release 1.1's databases (`hold-corr-01`) and are not yet measured again on release 1.2. The post-route ECO's margins are not measured.
