@@ -589,7 +589,7 @@ hold-cells:
 	@mkdir -p $(LOGS)
 	CHECK_DB=$(or $(CHECK_DB),$(BUILD_DIR)/final.odb) CTS_DB=$(BUILD_DIR)/6_cts.odb ROUTE_DB=$(BUILD_DIR)/7_route.odb \
 	  $(OPENROAD) flow/count_hold_cells.tcl > $(LOGS)/hold_cells.log 2>&1 || { tail -20 $(LOGS)/hold_cells.log; exit 1; }
-	@cat $(REPORTS)/hold_cells.txt
+	@sed -n '/^Hold cells by role/,/^PASS/p' $(LOGS)/hold_cells.log
 
 # Power at SS by group on the bench workload's activity, from a finished sign-off run
 power-breakdown:

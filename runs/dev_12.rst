@@ -9,7 +9,13 @@ the working tree (commits ``aef0d6b`` to ``9564057``, with the flow files of
 each stage as they stood when the stage started), restarted at the clock tree
 stage once for the cfg_clk gates, at clock routing once for the split into
 routing and trims, and at the ECO twice. It is not a clean build and carries
-no sign-off verdict.
+no sign-off verdict. Its final DEF has the SHA-256
+``9af98edd9580c8c41310f1223f34ba25e3a9a344494e1e70b43a3807864a5feb``.
+
+.. image:: dev_12_layout.png
+
+The picture shows ``dev-12``'s final database, with the bank macros (dark)
+on the south edge, flip-flops in blue and logic in green.
 
 Stages
 ------
@@ -42,7 +48,14 @@ Stages
      - 61 min
      - setup -7.6 ps and hold -15.6 ps at FF on the routed wires before, +5.6 ps and +5.1 ps after (SS hold +20.8 ps); 491 hold buffers, 59 slew buffers, 18 Vt swaps; 1,070 nets of changed cells and 90 neighbouring nets routed again, no clock net; 64 routing violations left
 
-On the routed wires the hold cells number 1,834 (1,812 from the clock tree
+On the final database the hold cells number 2,325 and take 222.6 um2
+(``dev_12/hold_cells_final.txt``): 1,812 from the clock tree stage, 16 from
+global routing, 491 from the ECO and 6 tap delay cells. The standard cells
+without fill and taps take 19,897.3 um2. The Vt trim raised 10,355 cells one
+flavour at floors of 200 and 120 ps and took its third round back whole,
+with setup +5.61 ps at SS and hold +5.10 ps at FF unchanged.
+
+On the routed wires before the ECO the hold cells numbered 1,834 (1,812 from the clock tree
 stage, 16 from global routing and 6 tap delay cells, ``dev_12/hold_cells_route.txt``),
 against 15,787 in release 1.1's final database. The ECO adds 491, so the
 release comes to about 2,300 hold cells before the Vt trim, under the target
@@ -75,6 +88,16 @@ Clock tree on the routed wires
    * - Scan hops within one leaf
      - 
      - 13,619 of 15,616
+
+The project's clock check (``make check-clocks``) passed on the final
+database at SS and FF on its SPEF view (``dev_12/check_clocks.txt``): core_clk
+registers 375.4 to 475.3 ps at SS (99.9 ps of spread) and 256.3 to 323.6 ps at
+FF, counted from the first tree cell, cfg_clk registers 410.2 ps and
+237.1 ps on average, and the macro taps 17.0 to 34.8 ps ahead of their slice
+registers at SS and 11.5 to 25.2 ps at FF. The taps moved by up to 4.4 ps
+against the clock-only routes on which they were trimmed. Bank 4's tap at FF
+sits in the lower part of the window, not in the upper half that the plan
+aims at.
 
 The spread of all registers, 99.8 ps at SS, meets the 120 ps bound but is
 not well under it. The ungated registers come 16 ps earlier than the gated

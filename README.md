@@ -71,11 +71,12 @@ repair constraints, and are not sign-off figures.
 
 | Target | Goal | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| Hold cells, by `make hold-cells` | at most 7,800 | 15,787 (`baseline-1.1`) | 1,834 at routing, and the ECO adds 491 (`dev-12`) |
-| Cell area, sign-off's figure | at most 20,700 um2 | 21,350.7 um2 (`signoff-14`) | 19,854 um2 at routing before the ECO (`dev-12`), by the count script's measure, which reads release 1.1 at sign-off's 21,350.7 |
+| Hold cells, by `make hold-cells` | at most 7,800 | 15,787 (`baseline-1.1`) | 2,325 on the final database (`dev-12`) |
+| Cell area, sign-off's figure | at most 20,700 um2 | 21,350.7 um2 (`signoff-14`) | 19,897.3 um2 on the final database (`dev-12`), by the count script's measure, which reads release 1.1 at sign-off's 21,350.7 |
 | Power at SS on the workload | at most 101.6 mW | 103.67 mW (`signoff-14`) | not measured |
 | Setup and hold, SS, TT, FF, both modes | met | met (`signoff-14`) | not signed off; after the ECO, on the flow's extraction, setup +5.6 ps at SS and hold +5.1 ps at FF (`dev-12`) |
 | Gated core_clk registers at SS, mean and spread | spread under 120 ps | 501.5 ps, 113.1 ps (`baseline-1.1`) | 445.3 ps, 81.4 ps; all registers 99.8 ps (`dev-12`) |
+| Clock check: spread, taps at SS and FF | 120 ps; 10 to 40 ps | 113.1 ps; 16.2 to 31.4 ps (`signoff-14`) | passed: 99.9 ps; 17.0 to 34.8 ps at SS, 11.5 to 25.2 ps at FF (`dev-12`) |
 | Derate cost on the worst 20,000 setup paths | | 42.0 ps (`baseline-1.1`) | 21.5 ps (`dev-12`) |
 | Post-route ECO's nets | only nets of changed cells | 128,262 (`rebuild-07`) | 1,070 of changed cells and 90 beside a pin without access, no clock net; 64 routing violations left (`dev-12`) |
 | ECO repeats from one routed database | equal databases | no (`eco-09`: `optimize_mirroring`) | not yet run twice |
