@@ -719,12 +719,12 @@ that decided something.
      - ``clock_tree_trials.rst``
    * - ``dev-12``
      - release 1.2 (release 1.1's RTL merged)
-     - development build through the ECO; routed: setup -7.6 ps, hold -15.6 ps before the ECO; 1,834 hold cells at routing
-     - -7.6 routed
-     - -0.012
-     - -15.6 routed
+     - development build to the final database: after the ECO setup +5.6 ps and FF hold +5.1 ps on the flow's extraction, 2,325 hold cells, 19,897 um2 of standard cells, clock check passed; 64 routing violations left by the ECO
+     - +5.6
      - 0
+     - +5.1
      - 0
+     - 64
      - 
      - 
      - ``dev_12.rst``
