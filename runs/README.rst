@@ -728,3 +728,14 @@ that decided something.
      - 
      - 
      - ``dev_12.rst``
+   * - ``signoff-17``
+     - final database of ``dev-12`` (release 1.2, development)
+     - sign-off with ``--only`` placement, electrical, slack, power, clocks, routing and goals; the first four passed, the rest had not ended when recorded
+     - +6.1
+     - 0
+     - +5.22
+     - 
+     - 
+     - 
+     - 
+     - ``dev_12.rst``

@@ -139,3 +139,18 @@ Findings
   registers had overwritten, after the database and its SPEF were written.
   The name is mended, and the later stages of ``dev-12`` took the written
   database as it was.
+
+Partial sign-off
+----------------
+
+``signoff-17`` ran ``signoff run signoff/erding_sfp.toml --only
+slack,clocks,electrical,power,placement,routing,goals`` on the final
+database (``signoff_17/signoff_17.txt``). When this record was written,
+placement (4 of 4), electrical (13 of 13), slack (36 of 36) and power
+(4 of 4) had passed, and clocks, routing and goals had not ended. Sign-off's
+timing read setup +6.1 ps at SS and hold +5.22 ps at FF in both modes, against
++10.7 ps and +1.41 ps for release 1.1. The per-instance power of its power
+step sums to 76.77 mW, which with 3 mW for each macro gives about 100.8 mW
+against the goal of 101.6 mW; that sum is this record's, and sign-off's own
+power figure was not read. The routing check is expected to fail on the ECO's
+64 violations.
