@@ -145,12 +145,13 @@ Partial sign-off
 
 ``signoff-17`` ran ``signoff run signoff/erding_sfp.toml --only
 slack,clocks,electrical,power,placement,routing,goals`` on the final
-database (``signoff_17/signoff_17.txt``). When this record was written,
-placement (4 of 4), electrical (13 of 13), slack (36 of 36) and power
-(4 of 4) had passed, and clocks, routing and goals had not ended. Sign-off's
-timing read setup +6.1 ps at SS and hold +5.22 ps at FF in both modes, against
-+10.7 ps and +1.41 ps for release 1.1. The per-instance power of its power
-step sums to 76.77 mW, which with 3 mW for each macro gives about 100.8 mW
-against the goal of 101.6 mW; that sum is this record's, and sign-off's own
-power figure was not read. The routing check is expected to fail on the ECO's
-64 violations.
+database (``signoff_17/signoff_17.txt``) and ended SIGNOFF FAIL on goals
+alone, whose function figures (throughput, coverage, mutants) that run did
+not measure. Placement (4 of 4), electrical (13 of 13), slack (36 of 36),
+power (4 of 4), routing (6 of 6) and clocks (16 of 16) passed. Sign-off read
+setup +6.1 ps at SS and hold +5.22 ps at FF in both modes, against +10.7 ps
+and +1.41 ps for release 1.1, cell area 19,897 um2 (goal 20,700) and power
+100.77 mW (goal 101.6). The routing check passed although the ECO's router
+reported 64 violations; the DRC deck, LVS, IR drop, equivalence and the other
+checks were not run, so whether those violations stand in the GDS is not
+known.

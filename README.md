@@ -72,8 +72,8 @@ repair constraints, and are not sign-off figures.
 | Target | Goal | Release 1.1 | Release 1.2 |
 |---|---|---|---|
 | Hold cells, by `make hold-cells` | at most 7,800 | 15,787 (`baseline-1.1`) | 2,325 on the final database (`dev-12`) |
-| Cell area, sign-off's figure | at most 20,700 um2 | 21,350.7 um2 (`signoff-14`) | 19,897.3 um2 on the final database (`dev-12`), by the count script's measure, which reads release 1.1 at sign-off's 21,350.7 |
-| Power at SS on the workload | at most 101.6 mW | 103.67 mW (`signoff-14`) | about 100.8 mW: 76.77 mW summed from the per-instance power of `signoff-17` (partial) and 24 mW for the macros; sign-off's own figure not yet read |
+| Cell area, sign-off's figure | at most 20,700 um2 | 21,350.7 um2 (`signoff-14`) | 19,897 um2 (`signoff-17`, partial, on `dev-12`) |
+| Power at SS on the workload | at most 101.6 mW | 103.67 mW (`signoff-14`) | 100.77 mW (`signoff-17`, partial, on `dev-12`) |
 | Setup and hold, SS, TT, FF, both modes | met | +10.7 ps, +1.41 ps (`signoff-14`) | slack check passed, 36 of 36: setup +6.1 ps at SS, hold +5.22 ps at FF (`signoff-17`, partial, on `dev-12`) |
 | Gated core_clk registers at SS, mean and spread | spread under 120 ps | 501.5 ps, 113.1 ps (`baseline-1.1`) | 445.3 ps, 81.4 ps; all registers 99.8 ps (`dev-12`) |
 | Clock check: spread, taps at SS and FF | 120 ps; 10 to 40 ps | 113.1 ps; 16.2 to 31.4 ps (`signoff-14`) | passed: 99.9 ps; 17.0 to 34.8 ps at SS, 11.5 to 25.2 ps at FF (`dev-12`) |
@@ -124,8 +124,8 @@ checks pass on them. CI ended `ci: 10 passed, 0 failed` at `9374f9c` in a
 fresh clone with an empty `HOME` (998 s, beside a routing job). Its layout flow is in development, and these items are
 open:
 
-- No clean `make signoff` has run, so there is no recorded or release run and no release DEF checksum. `signoff-17` ran only placement, electrical, slack, power, clocks, routing and goals on `dev-12`'s final database and had not ended at landing; placement, electrical, slack and power had passed, and routing is expected to fail on the ECO's 64 violations.
-- `dev-12`'s ECO met a pin without access point (`DRT-1231`), stripped the 90 signal nets beside it and routed again, and then left 64 routing violations, which no step of release 1.2's flow repairs yet, so its database fails the routing check.
+- No clean `make signoff` has run, so there is no recorded or release run and no release DEF checksum. `signoff-17` ran only placement, electrical, slack, power, routing, clocks and goals on `dev-12`'s final database: all passed but goals, which failed only on the function figures that the run left out. DRC, LVS, IR drop, equivalence, gate-level simulation and the rest were not run on release 1.2.
+- `dev-12`'s ECO met a pin without access point (`DRT-1231`), stripped the 90 signal nets beside it and routed again, and then its router reported 64 violations, which no step of release 1.2's flow repairs yet. Sign-off's routing check passed; the DRC deck was not run.
 - Signal routing changed the wires of every clock net, so clock nets are routed first but not yet frozen, and the taps and port registers were trimmed on clock-only routes.
 - The two runs of the new ECO from one routed database, with step checksums, are not run. `eco-09` found `optimize_mirroring` to be the step of release 1.1's ECO that does not repeat, and `eco-10` traced `eco-04`'s broken nets to extraction in the ECO's own session.
 - The hold margins per class come from release 1.1's databases (`hold-corr-01`) and are not yet measured again on release 1.2. The post-route ECO's margins are not measured.
