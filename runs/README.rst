@@ -719,7 +719,7 @@ that decided something.
      - ``clock_tree_trials.rst``
    * - ``dev-12``
      - release 1.2 (release 1.1's RTL merged)
-     - development build to the final database: after the ECO setup +5.6 ps and FF hold +5.1 ps on the flow's extraction, 2,325 hold cells, 19,897 um2 of standard cells, clock check passed; 64 routing violations left by the ECO
+     - development build to the final database: after the ECO setup +5.6 ps and FF hold +5.1 ps on the flow's extraction, 2,325 hold cells, 19,897 um2 of standard cells, clock check passed; the ECO's router reported 64 violations
      - +5.6
      - 0
      - +5.1
@@ -730,7 +730,7 @@ that decided something.
      - ``dev_12.rst``
    * - ``signoff-17``
      - final database of ``dev-12`` (release 1.2, development)
-     - sign-off with ``--only`` placement, electrical, slack, power, clocks, routing and goals; the first four passed, the rest had not ended when recorded
+     - sign-off with ``--only`` placement, electrical, slack, power, clocks, routing and goals: SIGNOFF FAIL on goals alone (function figures not measured); cell area 19,897 um2, power 100.77 mW
      - +6.1
      - 0
      - +5.22

@@ -133,8 +133,8 @@ Findings
   others, ``dev_12/eco_drc.txt``), the count it had reached in its second
   iteration. Release 1.1's ECO met such leftovers with a route repair step
   that strips the nets around each violation and routes them again; the
-  flow of release 1.2 has no such step yet, so ``dev-12``'s database fails
-  the routing check.
+  flow of release 1.2 has no such step yet. Sign-off's routing check passed
+  on ``dev-12``'s database (``signoff-17``), and the DRC deck was not run.
 - The ECO's summary stopped on a variable that the step restoring resized
   registers had overwritten, after the database and its SPEF were written.
   The name is mended, and the later stages of ``dev-12`` took the written

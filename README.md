@@ -78,7 +78,7 @@ repair constraints, and are not sign-off figures.
 | Gated core_clk registers at SS, mean and spread | spread under 120 ps | 501.5 ps, 113.1 ps (`baseline-1.1`) | 445.3 ps, 81.4 ps; all registers 99.8 ps (`dev-12`) |
 | Clock check: spread, taps at SS and FF | 120 ps; 10 to 40 ps | 113.1 ps; 16.2 to 31.4 ps (`signoff-14`) | passed: 99.9 ps; 17.0 to 34.8 ps at SS, 11.5 to 25.2 ps at FF (`dev-12`) |
 | Derate cost on the worst 20,000 setup paths | | 42.0 ps (`baseline-1.1`) | 21.5 ps (`dev-12`) |
-| Post-route ECO's nets | only nets of changed cells | 128,262 (`rebuild-07`) | 1,070 of changed cells and 90 beside a pin without access, no clock net; 64 routing violations left (`dev-12`) |
+| Post-route ECO's nets | only nets of changed cells | 128,262 (`rebuild-07`) | 1,070 of changed cells and 90 beside a pin without access, no clock net; its router reported 64 violations (`dev-12`) |
 | ECO repeats from one routed database | equal databases | no (`eco-09`: `optimize_mirroring`) | not yet run twice |
 | Throughput, coverage, mutants | release 1.1's or above | 0.946, 0.954; 99.81%, 99.18%; 26 of 30, 18 of 20 | the same on the merged RTL (`make check-function` at the head) |
 
