@@ -46,7 +46,7 @@ Stages
      - 0 violations; every clock net's wire changed
    * - ECO
      - 61 min
-     - setup -7.6 ps and hold -15.6 ps at FF on the routed wires before, +5.6 ps and +5.1 ps after (SS hold +20.8 ps); 491 hold buffers, 59 slew buffers, 18 Vt swaps; 1,070 nets of changed cells and 90 neighbouring nets routed again, no clock net; 64 routing violations left
+     - setup -7.6 ps and hold -15.6 ps at FF on the routed wires before, +5.6 ps and +5.1 ps after (SS hold +20.8 ps); 491 hold buffers, 59 slew buffers, 18 Vt swaps; 1,070 nets of changed cells and 90 neighbouring nets routed again, no clock net; the router reported 64 violations at its end
 
 On the final database the hold cells number 2,325 and take 222.6 um2
 (``dev_12/hold_cells_final.txt``): 1,812 from the clock tree stage, 16 from
