@@ -128,8 +128,8 @@ open:
 - `dev-12`'s ECO met a pin without access point (`DRT-1231`), stripped the 90 signal nets beside it and routed again, and then its router reported 64 violations, which no step of release 1.2's flow repairs yet. Sign-off's routing check passed; the DRC deck was not run.
 - Signal routing changed the wires of every clock net, so clock nets are routed first but not yet frozen, and the taps and port registers were trimmed on clock-only routes.
 - The two runs of the new ECO from one routed database, with step checksums, are not run. `eco-09` found `optimize_mirroring` to be the step of release 1.1's ECO that does not repeat, and `eco-10` traced `eco-04`'s broken nets to extraction in the ECO's own session.
-- The hold margins per class come from release 1.1's databases (`hold-corr-01`) and are not yet measured again on release 1.2. The post-route ECO's margins are not measured.
-- The Vt recovery was tried on release 1.1's ECO database only (14,944 cells one flavour up, setup unchanged), not yet in a release 1.2 build.
+- The hold margins per class come from release 1.1's databases (`hold-corr-01`), are not yet measured again on release 1.2, and were not yet in the flow that built `dev-12`, which used one margin a stage. The post-route ECO's margins are not measured.
+- The Vt recovery raised 10,355 cells one flavour in `dev-12` with timing unchanged, and took its third round back whole; its margin of 8 ps rests on release 1.1's correlation.
 - All core_clk registers spread over 99.8 ps at SS, under the 120 ps bound but not well under it, since the ungated registers come 16 ps early.
 - Open items of the sign-off command stand in `tb/pending`, which the lock holds with the one row `*`. None is listed, because no whole sign-off run has judged release 1.2.
 
