@@ -31,6 +31,14 @@ detailed_route -output_drc $report_dir/7_route_drc.rpt \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 step_done "Detailed routing"
 
+# Route again the signal nets that the router's remaining violations name, up to two rounds
+proc route_again {report} {
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+}
+lassign [repair_route_violations $report_dir/7_route_drc.rpt route_again 2] violations_routed violations_left repair_nets
+puts "Router violations: $violations_routed, left after repair: $violations_left, nets routed again: $repair_nets"
+step_done "Route repair"
+
 # Count the clock nets whose wires the signal routing changed
 set changed 0
 dict for {name length} $clock_lengths {

@@ -98,6 +98,57 @@ proc repair_hold_by_class {scan_margin macro_margin functional_margin args} {
   repair_timing -hold -hold_margin $scan_margin {*}$args
 }
 
+# Route again the nets that a detailed routing's violations name
+# The router can end with a few shorts and spacing misses that its last passes no longer move.
+# Each round reads the router's violation report, strips the wires of the signal nets that the
+# violations name (clock and supply nets keep theirs, and the stripped neighbour goes round
+# them), and routes in detail again with route_command, which takes the next report's path.
+# Returns the violations before the first round, the violations left and the nets routed again.
+# A violation that names no signal net ends the rounds, and the count left says so.
+proc count_route_violations {report} {
+  if {![file exists $report]} {
+    error "the router's violation report $report does not exist"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  return [list [regexp -all {violation type} $text] $text]
+}
+proc repair_route_violations {report route_command rounds} {
+  set block [ord::get_db_block]
+  lassign [count_route_violations $report] first text
+  set left $first
+  set routed 0
+  for {set round 1} {$round <= $rounds && $left > 0} {incr round} {
+    set nets [dict create]
+    foreach {match names} [regexp -all -inline {srcs:([^\n]*)} $text] {
+      foreach {net_match name} [regexp -all -inline {net:(\S+)} $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "the report $report names net $name, which the database does not hold"
+        }
+        if {[lsearch {POWER GROUND CLOCK} [$net getSigType]] >= 0 || [$net getWire] eq "NULL"} {
+          continue
+        }
+        dict set nets $name $net
+      }
+    }
+    puts "Route repair round $round: $left violations in $report, [dict size $nets] signal nets named"
+    if {[dict size $nets] == 0} {
+      break
+    }
+    foreach net [dict values $nets] {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr routed [dict size $nets]
+    set report [file rootname $report]_repair$round.rpt
+    {*}$route_command $report
+    lassign [count_route_violations $report] left text
+    puts "Route repair round $round: $left violations left"
+  }
+  return [list $first $left $routed]
+}
+
 # Report the time of each step
 set step_start [clock seconds]
 # With STEP_CHECKSUM_DIR set, each step also writes the database and prints its SHA-256, so
