@@ -739,3 +739,14 @@ that decided something.
      - 
      - 
      - ``dev_12.rst``
+   * - ``eco-11``
+     - ``dev-12``'s ``7_2_eco.odb``
+     - route repair of the ECO router's leftovers: 64 violations naming 74 signal nets, stripped and routed again in one round, 0 left
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``dev_12.rst``

@@ -133,8 +133,16 @@ Findings
   others, ``dev_12/eco_drc.txt``), the count it had reached in its second
   iteration. Release 1.1's ECO met such leftovers with a route repair step
   that strips the nets around each violation and routes them again; the
-  flow of release 1.2 has no such step yet. Sign-off's routing check passed
+  flow of release 1.2 had no such step then. Sign-off's routing check passed
   on ``dev-12``'s database (``signoff-17``), and the DRC deck was not run.
+- ``eco-11`` tried the route repair that the routing stage and the ECO now
+  run (``repair_route_violations`` in ``flow/setup.tcl``) on ``dev-12``'s ECO
+  database with its violation report, in a session of its own on 8 threads:
+  the 64 violations named 74 signal nets, whose wires were stripped, and one
+  round of detailed routing left 0 violations with every net routed, in 20
+  minutes, half of it pin access (``dev_12/route_repair.txt``). The repaired
+  database was not taken further; the flow runs the repair inside the ECO's
+  session.
 - The ECO's summary stopped on a variable that the step restoring resized
   registers had overwritten, after the database and its SPEF were written.
   The name is mended, and the later stages of ``dev-12`` took the written
