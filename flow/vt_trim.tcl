@@ -199,6 +199,23 @@ set after [report_slack "After clock cell swaps"]
 # so the margin of 8 ps is the trim margin with room for the models' interpolation. Clock cells
 # keep their flavour, since a swap there moves the tree.
 set recovery_margin 8.0
+set slew_ceiling 288.0
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
 set higher_flavour {SL L L R}
 set recovered 0
 foreach floor {200.0 120.0 80.0 50.0} {
@@ -266,6 +283,26 @@ foreach floor {200.0 120.0 80.0 50.0} {
       }
     }
   }
+  # Take back each swap whose output now drives a pin over the slew ceiling at SS
+  # A higher Vt drives more weakly: in rebuild-08 a NAND2 raised from SLVT to RVT gave seven
+  # clock gate enables 323.9 ps at sign-off, over the 320 ps limit. The ceiling is the limit
+  # less the ECO's 10% slew margin.
+  set slew_taken_back 0
+  dict for {name master} $swapped_here {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[worst_load_slew [$iterm getNet]] > $slew_ceiling} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        dict unset swapped_here $name
+        incr slew_taken_back
+        break
+      }
+    }
+  }
+  puts [format "Floor %.0f ps: %d swaps taken back for slew over %.0f ps" $floor $slew_taken_back $slew_ceiling]
   # Take the whole round back if setup ends under the margin, or under the round's start
   if {[sta::worst_slack -max -corner slow] < min($recovery_margin, $floor_wns) - 0.01} {
     dict for {name master} $swapped_here {
