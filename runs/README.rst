@@ -750,3 +750,25 @@ that decided something.
      - 
      - 
      - ``dev_12.rst``
+   * - ``rebuild-08``
+     - release 1.2, clean clone of ``e7a7e8c``, empty build folder
+     - ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` from synthesis to sign-off in 158 minutes; 2,627 hold cells at the clock tree stage, ECO 111 nets, 0 router violations
+     - +8.2
+     - 0
+     - +5.07
+     - 0
+     - 0
+     - 152,191
+     - 62.6%
+     - ``rebuild_08.rst``
+   * - ``signoff-18``
+     - ``rebuild-08``'s final database
+     - whole sign-off with ``--record``: SIGNOFF FAIL on electrical (seven enables 323.9 ps of slew after a Vt recovery swap) and drc (two V1.S.2 markers at clock branch pins); 25 checks and the seven project checks passed; figures not committed
+     - +8.4
+     - 0
+     - +5.19
+     - 
+     - 2
+     - 152,191
+     - 62.6%
+     - ``rebuild_08.rst``

@@ -123,6 +123,18 @@ release 1.0's, 4 h 12 min in all.
 Record: `Seventh clean rebuild: both releases signed off from one make
 signoff <rebuild_07.rst>`_.
 
+rebuild-08: release 1.2, first clean build
+------------------------------------------
+
+``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+``e7a7e8c`` with an empty build folder, from synthesis to the verdict in 158
+minutes. Its sign-off run ``signoff-18`` ended SIGNOFF FAIL on electrical
+(slew at seven clock gate enables after a Vt recovery swap) and drc (two
+V1.S.2 markers at clock branch pins); the seven project checks passed. No
+release was made from it.
+
+Record: `Clean build of release 1.2 <rebuild_08.rst>`_.
+
 Final databases
 ---------------
 

@@ -1,0 +1,99 @@
+Clean build of release 1.2 (rebuild-08)
+=======================================
+
+``rebuild-08`` is the first build of release 1.2 from a clean checkout with
+an empty build folder: a fresh clone of ``e7a7e8c`` with ``build/`` linked to
+an empty folder, ``make signoff THREADS=14 SIGNOFF_FLAGS=--record``. It ran
+from synthesis to the verdict in 158 minutes. Its sign-off run,
+``signoff-18``, ended SIGNOFF FAIL on two checks, and the run's figures were
+written to the clone's ``runs/signoff.csv`` but not committed, since the run
+did not pass.
+
+.. image:: rebuild_08_layout.png
+
+The picture is ``rebuild-08``'s final database from its first pass, with the
+bank macros (dark) on the south edge, flip-flops in blue and logic in green.
+
+Stages
+------
+
+Figures from the flow's stage summaries (``rebuild_08/stage_summaries.txt``),
+at SS for setup and FF for hold, on the flow's own estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Notes
+   * - clock tree (per-class hold margins 19, 12, 7 ps)
+     - -19.6
+     - +0.2
+     - 1,773 core_clk gates after cloning; 2,627 hold cells; scan hops across leaves 11,391 to 2,133
+   * - global routing, repaired (margins 12, 9, 8 ps)
+     - +0.1
+     - +8.0
+     - 0 slew and capacitance misses
+   * - clock routing and trims
+     -
+     -
+     - taps 14.5 to 30.7 ps at SS and 12.5 to 20.2 ps at FF on the routed clock wires; no cell trimmed
+   * - detailed routing
+     - -8.4
+     - -5.9
+     - 0 violations, so the route repair had nothing to do; the wires of all 2,326 clock nets changed
+   * - post-route ECO
+     - +10.8
+     - +5.3
+     - 111 nets of changed cells routed again, no neighbour's net, no clock net, 0 router violations; 14 minutes of detailed routing
+   * - Vt trim and recovery
+     - +8.2
+     - +5.07
+     - 14,758 cells raised one flavour; clock spread 96.2 ps
+
+The per-class hold margins from the hold correlation record ran in a full
+build here for the first time: 2,627 hold cells at the clock tree stage
+against 1,226 with one margin in ``dev-12``, and none from the ECO's scan
+input step.
+
+Sign-off (signoff-18)
+---------------------
+
+``signoff-18`` (``rebuild_08/signoff_18.txt``) passed 25 checks, among them
+slack (setup +8.4 ps at SS, hold +5.19 ps at FF, both modes and all three
+corners), clocks (16 of 16), LVS, equivalence (16,683 of 16,683 registers),
+gate-level simulation (24 of 24), IR drop (2.09% on VSS), routing, bench,
+coverage, mutants and goals (11 of 11: cell area 19,967 um2, power 100.69
+mW, throughput 0.946 and 0.954, lines 99.81%, branches 99.18%, mutants 26 of
+30 and 18 of 20). The project's seven checks of ``make signoff`` passed
+(four-state, SLVT share, scan shift through the reordered chains,
+floorplan and scan, slices, feed points, clocks). Two checks failed:
+
+- electrical: at SS in both modes, seven clock gate enables of
+  ``datapath.bank_slice[3].accumulation.oldest_gate`` read 323.9 ps of slew
+  against the 320 ps limit. Their driver ``_198067_`` was a NAND2x1 in SLVT
+  after the ECO and RVT after the Vt recovery, which checked setup slack but
+  not slew. The Vt recovery now takes back each swap whose output then drives
+  a pin over 288 ps at SS (the limit less the ECO's 10% slew margin).
+- drc: two markers of rule V1.S.2 (corner-to-corner spacing of two V1 cuts
+  with 5 nm M2 end-caps, 23 nm) in the 80 of 400 windows that the deck
+  sampled, at (60.97, 54.91) and (42.77, 53.83) um
+  (``rebuild_08/drc_v1s2.txt``). Each lies at a pin-access V1 of a clock
+  branch net (``core_branch_30_net``, ``core_branch_7_net``), which the
+  clock-only routing stage drew; the router reported 0 violations, so it does
+  not hold this rule. No step of the flow repairs it yet, and it stands in
+  ``tb/pending``. The other 320 windows were not run, so further markers of
+  this rule may stand there.
+
+Checksums of the first pass are in ``rebuild_08/checksums.txt`` (final DEF
+``1db98089...``). These are not a release: the run failed.
+
+Restart at the Vt trim (in progress)
+------------------------------------
+
+With the slew check in the Vt recovery (``91857db``), the clone was brought to
+that commit and ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` started
+again in the same build folder, which reran the Vt trim, the final stage,
+the views and sign-off. Its result is recorded here once it has ended. Such
+a run is not from an empty build folder.
