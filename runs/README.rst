@@ -772,3 +772,14 @@ that decided something.
      - 152,191
      - 62.6%
      - ``rebuild_08.rst``
+   * - ``signoff-19``
+     - ``rebuild-08`` restarted at the Vt trim (``91857db``)
+     - whole sign-off with ``--record``: SIGNOFF OPEN, 26 checks passed, electrical passed after the Vt recovery's slew check, drc open on the two V1.S.2 markers of ``tb/pending``
+     - +8.4
+     - 0
+     - +5.19
+     - 
+     - 2
+     - 152,191
+     - 62.6%
+     - ``rebuild_08.rst``

@@ -89,11 +89,22 @@ floorplan and scan, slices, feed points, clocks). Two checks failed:
 Checksums of the first pass are in ``rebuild_08/checksums.txt`` (final DEF
 ``1db98089...``). These are not a release: the run failed.
 
-Restart at the Vt trim (in progress)
-------------------------------------
+Restart at the Vt trim (signoff-19)
+-----------------------------------
 
 With the slew check in the Vt recovery (``91857db``), the clone was brought to
 that commit and ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` started
 again in the same build folder, which reran the Vt trim, the final stage,
-the views and sign-off. Its result is recorded here once it has ended. Such
-a run is not from an empty build folder.
+the views and sign-off (65 minutes). Such a run is not from an empty build
+folder. The Vt recovery took back 11 swaps for slew (5 at the 80 ps floor, 6
+at the 50 ps floor, whose round was then taken back whole) and raised 14,753
+cells, with setup +8.20 ps and hold +5.07 ps as before.
+
+``signoff-19`` (``rebuild_08/signoff_19.txt``) ended SIGNOFF OPEN: 26
+checks passed, electrical among them (13 of 13), and drc stood open on its
+``tb/pending`` row alone, the same two V1.S.2 markers. Cell area 19,967 um2,
+power 100.69 mW, setup +8.4 ps at SS and hold +5.19 ps at FF. The seven
+project checks passed; ``make signoff`` exits 1 because only SIGNOFF PASS
+passes. Its final DEF has the SHA-256 ``57c624e7...``
+(``rebuild_08/checksums.txt``). No release run was made, since ``--release``
+allows nothing open.

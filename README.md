@@ -25,7 +25,7 @@ carries no date, and its SHA-256 identifies the release.
 |---|---|---|---|---|
 | 1.0 | `faf37a4` | `make signoff` | `signoff-09` (`--record`), `signoff-10` (`--release`) | `cf1defff768617a03e405b44e04d0c4e6b442a0debb583db4bd8531bc57806a9` |
 | 1.1, saturation status ECO | `79151c9` | `make signoff` (release 1.0, then the ECO from it) | `signoff-14` (`--record`), `signoff-16` (`--release`) | `f216add621b6a0446745367faa44648479d96b4c1d70e12811e365fd145a6373` |
-| 1.2, clock and hold recovery | head | `make signoff` | not signed off: `signoff-18` (`--record`) on the clean build `rebuild-08` failed on electrical and drc | none yet |
+| 1.2, clock and hold recovery | head | `make signoff` | not signed off: `signoff-18` on the clean build `rebuild-08` failed on electrical and drc; `signoff-19`, restarted at the Vt trim, SIGNOFF OPEN on drc alone | none yet (`rebuild-08` restart: `57c624e7...`, not a release) |
 
 Release 1.0's RTL was frozen at `bc1ce06` and its flow files are those of
 `2718821`. Release 1.1 adds 40 cells to a rebuilt release 1.0 database and
@@ -76,7 +76,7 @@ below). Figures of `dev-12` are from the development build.
 | Cell area, sign-off's figure | at most 20,700 um2 | 21,350.7 um2 (`signoff-14`) | 19,967 um2 (`signoff-18`) |
 | Power at SS on the workload | at most 101.6 mW | 103.67 mW (`signoff-14`) | 100.69 mW (`signoff-18`) |
 | Setup and hold, SS, TT, FF, both modes | met | +10.7 ps, +1.41 ps (`signoff-14`) | slack check passed, 36 of 36: setup +8.4 ps at SS, hold +5.19 ps at FF (`signoff-18`) |
-| Slew, DRC | clean | clean (`signoff-14`) | failed: seven pins 323.9 ps against 320 ps at SS; two V1.S.2 markers (`signoff-18`) |
+| Slew, DRC | clean | clean (`signoff-14`) | slew passed (`signoff-19`; seven pins 323.9 ps in `signoff-18`); DRC open: two V1.S.2 markers (`signoff-18`, `signoff-19`) |
 | IR drop, LVS, equivalence, gate-level runs | as release 1.1 | passed (`signoff-14`) | passed: 2.09%; 16,683 of 16,683 registers; 24 of 24 (`signoff-18`) |
 | Gated core_clk registers at SS, mean and spread | spread under 120 ps | 501.5 ps, 113.1 ps (`baseline-1.1`) | 445.3 ps, 81.4 ps; all registers 99.8 ps (`dev-12`) |
 | Clock check: spread, taps at SS and FF | 120 ps; 10 to 40 ps | 113.1 ps; 16.2 to 31.4 ps (`signoff-14`) | passed in `make signoff` (`rebuild-08`); sign-off's skew 84.4 ps, port skew 32.7 ps for core_clk (`signoff-18`) |
@@ -127,14 +127,14 @@ checks pass on them. CI ended `ci: 10 passed, 0 failed` at `9374f9c` in a
 fresh clone with an empty `HOME` (998 s, beside a routing job). Its layout flow is in development, and these items are
 open:
 
-- `rebuild-08` ran `make signoff` from a clean checkout with an empty build folder, and its sign-off run `signoff-18` ended SIGNOFF FAIL. Electrical: seven clock gate enables read 323.9 ps of slew at SS against 320 ps, after the Vt recovery had raised their driver from SLVT to RVT; the recovery now takes back such swaps (`91857db`), and a restarted run from the Vt trim was under way at this commit. DRC: two V1.S.2 markers at pin-access vias of clock branch nets drawn by the clock-only routing, which the router does not see; no step repairs them yet, and the deck ran on 80 of 400 windows. Both stand in `tb/pending`. There is no release run and no release DEF checksum.
+- `rebuild-08` ran `make signoff` from a clean checkout with an empty build folder, and its sign-off run `signoff-18` ended SIGNOFF FAIL. Electrical: seven clock gate enables read 323.9 ps of slew at SS against 320 ps, after the Vt recovery had raised their driver from SLVT to RVT; the recovery now takes back such swaps (`91857db`), and `signoff-19`, restarted at the Vt trim in the same folder, passed electrical and ended SIGNOFF OPEN on drc alone. DRC: two V1.S.2 markers at pin-access vias of clock branch nets drawn by the clock-only routing, which the router does not see; no step repairs them yet, and the deck ran on 80 of 400 windows. The drc item stands in `tb/pending`. There is no release run and no release DEF checksum.
 - `dev-12`'s ECO router left 64 violations; the route repair now in the routing stage and the ECO cleared them in one round on that database (`eco-11`), and `rebuild-08`'s routers left none.
 - Signal routing changed the wires of every clock net, so clock nets are routed first but not yet frozen, and the taps and port registers were trimmed on clock-only routes.
 - The two runs of the new ECO from one routed database, with step checksums, are not run: a first run on `dev-12`'s routed database was stopped in detailed routing to keep memory for `rebuild-08`. `eco-09` found `optimize_mirroring` to be the step of release 1.1's ECO that does not repeat, and `eco-10` traced `eco-04`'s broken nets to extraction in the ECO's own session.
 - The hold margins per class come from release 1.1's databases (`hold-corr-01`) and are not yet measured again on release 1.2; `rebuild-08` is the first build with them. The post-route ECO's margins are not measured.
 - The Vt recovery raised 10,355 cells one flavour in `dev-12` with timing unchanged, and took its third round back whole; its margin of 8 ps rests on release 1.1's correlation.
 - All core_clk registers spread over 99.8 ps at SS, under the 120 ps bound but not well under it, since the ungated registers come 16 ps early.
-- Open items of the sign-off command stand in `tb/pending` below the lock's row `*`: the two failures of `signoff-18`, with their figures and causes.
+- Open items of the sign-off command stand in `tb/pending` below the lock's row `*`: the drc markers of `signoff-18` and `signoff-19`, with their figure and cause.
 
 ## Tools and use
 
