@@ -82,8 +82,10 @@ floorplan and scan, slices, feed points, clocks). Two checks failed:
   (``rebuild_08/drc_v1s2.txt``). Each lies at a pin-access V1 of a clock
   branch net (``core_branch_30_net``, ``core_branch_7_net``), which the
   clock-only routing stage drew; the router reported 0 violations, so it does
-  not hold this rule. No step of the flow repairs it yet, and it stands in
-  ``tb/pending``. The other 320 windows were not run, so further markers of
+  not hold this rule. The final GDS shows the second cut of each pair: a V1
+  inside the clock gate's own layout (``ICGx6p67DC`` at the first marker,
+  ``ICGx5p33DC`` at the second), beside the gate's clock pin. No step of the
+  flow repairs it yet, and it stands in ``tb/pending``. The other 320 windows were not run, so further markers of
   this rule may stand there.
 
 Checksums of the first pass are in ``rebuild_08/checksums.txt`` (final DEF
