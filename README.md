@@ -123,8 +123,8 @@ Open items and weaknesses:
 
 Release 1.2 is not signed off. Its RTL, bench, model and cases are release
 1.1's, merged at the head, and the bench, coverage, mutants and four-state
-checks pass on them. CI ended `ci: 10 passed, 0 failed` at `9374f9c` in a
-fresh clone with an empty `HOME` (998 s, beside a routing job). Its layout flow is in development, and these items are
+checks pass on them. CI ended `ci: 10 passed, 0 failed` at `a97552f` in a
+fresh clone with an empty `HOME` (751 s). Its layout flow is in development, and these items are
 open:
 
 - `rebuild-08` ran `make signoff` from a clean checkout with an empty build folder, and its sign-off run `signoff-18` ended SIGNOFF FAIL. Electrical: seven clock gate enables read 323.9 ps of slew at SS against 320 ps, after the Vt recovery had raised their driver from SLVT to RVT; the recovery now takes back such swaps (`91857db`), and `signoff-19`, restarted at the Vt trim in the same folder, passed electrical and ended SIGNOFF OPEN on drc alone. DRC: two V1.S.2 markers at pin-access vias of clock branch nets drawn by the clock-only routing, which the router does not see; no step repairs them yet, and the deck ran on 80 of 400 windows. The drc item stands in `tb/pending`. There is no release run and no release DEF checksum.
