@@ -431,8 +431,10 @@ findings (H1 to H4), and each changed the plan.
      - ``eco-09``: ``optimize_mirroring`` flips one cell differently;
        ``eco-10``: in-session extraction rewrote the wires of 160,970 nets,
        and ``dev-12``'s ECO, which reads a SPEF written after the database,
-       routed with no broken net. Open: two runs of the new ECO from one
-       routed database.
+       routed with no broken net; ``eco-12``: the ECO run again at 14
+       threads on ``rebuild-08``'s routed database, with a checksum after
+       each step, wrote the same database as ``rebuild-08``'s own run
+       (``15f8c4ff...``).
    * - H4
      - Release 1.2 is not a drop-in
      - A chip balanced to release 1.1's mean register arrival (469.2 ps at

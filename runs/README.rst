@@ -783,3 +783,14 @@ that decided something.
      - 152,191
      - 62.6%
      - ``rebuild_08.rst``
+   * - ``eco-12``
+     - ``rebuild-08``'s ``7_route.odb``
+     - the ECO a second time at 14 threads with step checksums: the same ``7_2_eco.odb`` as ``rebuild-08``'s run (``15f8c4ff...``), 111 nets rerouted, 0 router violations
+     - +10.8
+     - 0
+     - +5.3
+     - 
+     - 0
+     - 
+     - 
+     - ``eco_repeat.rst``

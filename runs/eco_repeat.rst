@@ -71,14 +71,32 @@ registers.z_origin\[13\]_reg/D does not have access point``, the stop that
 within 1.5 um of such a pin as well, counts them as rerouted, and routes
 again, up to five times, and it stops if a clock net lies there.
 
+Two runs of release 1.2's ECO from one routed database
+------------------------------------------------------
+
+``rebuild-08`` ran the ECO once inside the build, at 14 threads, on its
+routed database (``7_route.odb``, SHA-256 ``46c69dc8...``) and wrote
+``7_2_eco.odb`` with SHA-256 ``15f8c4ff...``. ``eco-12`` ran the same
+script (``flow/eco.tcl`` at ``e7a7e8c``) a second time, at 14 threads, on
+the same file, with ``STEP_CHECKSUM_DIR`` set
+(``eco_repeat/eco_12_checksums.txt``). Its nine steps (parasitics, design,
+setup and hold repair, scan-input hold, legalization, incremental global
+routing, detailed routing, route repair) ended on ``15f8c4ff...``, the same
+database byte for byte, with the same summary: 111 nets rerouted, all of
+them nets of changed cells, no neighbour net, 0 router violations, setup
++10.8 ps at SS and hold +5.3 ps at FF. It took 19 min 49 s and 26.1 GB.
+
+The first run wrote no step checksums, so only the end of the two runs is
+compared; scan-input hold wrote the same checksum as hold repair because it
+added no buffer. The comparison is at one thread count (14); the ECO was
+not run at another.
+
 What is open
 ------------
 
-The two runs of the new ECO from one routed database, with a checksum after
-each step, were not run in this session: the first runs on release 1.2's
-routed database inside the build, and the second needs the 25 GB that the
-build and the sign-off run took. The ECO's two starts in ``dev-12`` (before
-and after the pin-access change) printed the same counts through the first
-routing iteration, which is no checksum test. The repair tie step was also taken out of the ECO, since on a
+The two runs compare at 14 threads only; a run at another thread count is
+not expected to write the same database and was not made.
+
+The repair tie step was also taken out of the ECO, since on a
 routed database it replaced 177 tie cells that global routing had already
 placed.

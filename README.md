@@ -82,7 +82,7 @@ below). Figures of `dev-12` are from the development build.
 | Clock check: spread, taps at SS and FF | 120 ps; 10 to 40 ps | 113.1 ps; 16.2 to 31.4 ps (`signoff-14`) | passed in `make signoff` (`rebuild-08`); sign-off's skew 84.4 ps, port skew 32.7 ps for core_clk (`signoff-18`) |
 | Derate cost on the worst 20,000 setup paths | | 42.0 ps (`baseline-1.1`) | 21.5 ps (`dev-12`) |
 | Post-route ECO's nets | only nets of changed cells | 128,262 (`rebuild-07`) | 111 of changed cells, no neighbour's net, no clock net, 0 router violations (`rebuild-08`) |
-| ECO repeats from one routed database | equal databases | no (`eco-09`: `optimize_mirroring`) | not yet run twice |
+| ECO repeats from one routed database | equal databases | no (`eco-09`: `optimize_mirroring`) | yes at 14 threads: `eco-12` wrote `rebuild-08`'s `7_2_eco.odb` byte for byte |
 | Throughput, coverage, mutants | release 1.1's or above | 0.946, 0.954; 99.81%, 99.18%; 26 of 30, 18 of 20 | 0.946, 0.954; 99.81%, 99.18%; 26 of 30, 18 of 20 (`signoff-18`) |
 
 ## What is closed and what is open
@@ -130,7 +130,6 @@ open:
 - `rebuild-08` ran `make signoff` from a clean checkout with an empty build folder, and its sign-off run `signoff-18` ended SIGNOFF FAIL. Electrical: seven clock gate enables read 323.9 ps of slew at SS against 320 ps, after the Vt recovery had raised their driver from SLVT to RVT; the recovery now takes back such swaps (`91857db`), and `signoff-19`, restarted at the Vt trim in the same folder, passed electrical and ended SIGNOFF OPEN on drc alone. DRC: two V1.S.2 markers at pin-access vias of clock branch nets drawn by the clock-only routing, which the router does not see; no step repairs them yet, and the deck ran on 80 of 400 windows. The drc item stands in `tb/pending`. There is no release run and no release DEF checksum.
 - `dev-12`'s ECO router left 64 violations; the route repair now in the routing stage and the ECO cleared them in one round on that database (`eco-11`), and `rebuild-08`'s routers left none.
 - Signal routing changed the wires of every clock net, so clock nets are routed first but not yet frozen, and the taps and port registers were trimmed on clock-only routes.
-- The two runs of the new ECO from one routed database, with step checksums, are not run: a first run on `dev-12`'s routed database was stopped in detailed routing to keep memory for `rebuild-08`. `eco-09` found `optimize_mirroring` to be the step of release 1.1's ECO that does not repeat, and `eco-10` traced `eco-04`'s broken nets to extraction in the ECO's own session.
 - The hold margins per class come from release 1.1's databases (`hold-corr-01`) and are not yet measured again on release 1.2; `rebuild-08` is the first build with them. The post-route ECO's margins are not measured.
 - The Vt recovery raised 10,355 cells one flavour in `dev-12` with timing unchanged, and took its third round back whole; its margin of 8 ps rests on release 1.1's correlation.
 - All core_clk registers spread over 99.8 ps at SS, under the 120 ps bound but not well under it, since the ungated registers come 16 ps early.
