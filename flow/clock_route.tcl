@@ -20,6 +20,13 @@ foreach net [$block getNets] {
 }
 puts "Routing [llength $clock_nets] clock nets"
 
+# Keep the router's pin-access cuts off the corners of the cells' own V1 cuts
+# The obstructions go into the masters of this database, so every later routing sees them.
+# 27 nm is the deck's corner rule for a cut with an M2 end-cap beside one without (V1.S.4),
+# which covers V1.S.2 (23 nm, both with end-caps); the router's own VIA12 always has one.
+set guarded [guard_v1_corners 27]
+puts "V1 corner obstructions by master: $guarded"
+
 # Route the clock nets
 detailed_route -output_drc $report_dir/7_clock_route_drc.rpt -droute_end_iter 64 -verbose 1
 step_done "Clock routing"

@@ -149,6 +149,91 @@ proc repair_route_violations {report route_command rounds} {
   return [list $first $left $routed]
 }
 
+# Keep the router's V1 cuts off the corners of the cells' own V1 cuts
+# The technology LEF gives V1 a plain spacing of 18 nm, while the kit's DRC deck holds cuts on
+# neighbouring M2 tracks to 23 to 30 nm corner to corner (V1.S.2 to V1.S.4). Where a pin's M1
+# reaches the M2 track next to one of the cell's own V1 cuts, the router can put its pin-access
+# VIA12 there diagonally beside that cut: in rebuild-08 it did so at the CLK pins of the DC
+# clock gates (V1.S.2 at 20.6 and 18.4 nm). For each master in the design, every stretch of M1
+# pin shape on a neighbouring track where a cut's edge would come within corner_nm of a cell
+# V1 (but not straight above or below it) gets a V1 obstruction one cut high, so the router
+# takes another access point. Returns a list of master, obstructions added.
+proc guard_v1_corners {corner_nm} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set tech [$db getTech]
+  set v1 [$tech findLayer V1]
+  set dbu [$tech getDbUnitsPerMicron]
+  set cut [expr {round(0.018 * $dbu)}]
+  set half [expr {$cut / 2}]
+  set pitch [expr {round(0.036 * $dbu)}]
+  set track_gap [expr {$pitch - $cut}]
+  set corner [expr {$corner_nm * $dbu / 1000.0}]
+  # Largest horizontal gap at which two cuts on neighbouring tracks are closer than corner_nm
+  set reach [expr {int(ceil(sqrt($corner * $corner - $track_gap * $track_gap))) - 1}]
+  set masters {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      dict set masters [$master getName] $master
+    }
+  }
+  set added {}
+  foreach name [lsort [dict keys $masters]] {
+    set master [dict get $masters $name]
+    set cuts {}
+    set pin_m1 {}
+    foreach mterm [$master getMTerms] {
+      set power [expr {[lsearch {POWER GROUND} [$mterm getSigType]] >= 0}]
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [[$box getTechLayer] getName]
+          set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          if {$layer eq "V1"} {
+            lappend cuts $rect
+          } elseif {$layer eq "M1" && !$power} {
+            lappend pin_m1 $rect
+          }
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] eq "V1"} {
+        lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set guards {}
+    foreach rect $cuts {
+      lassign $rect cx1 cy1 cx2 cy2
+      set centre [expr {($cy1 + $cy2) / 2}]
+      foreach track [list [expr {$centre - $pitch}] [expr {$centre + $pitch}]] {
+        foreach m1 $pin_m1 {
+          lassign $m1 mx1 my1 mx2 my2
+          if {$track < $my1 || $track > $my2} {
+            continue
+          }
+          # Cut centres left and right of the cell's cut whose edge lands 1 to reach dbu away
+          foreach {low high} [list [expr {$cx1 - $half - $reach}] [expr {$cx1 - $half - 1}]                                    [expr {$cx2 + $half + 1}] [expr {$cx2 + $half + $reach}]] {
+            set low [expr {max($low, $mx1)}]
+            set high [expr {min($high, $mx2)}]
+            if {$low > $high} {
+              continue
+            }
+            dict set guards [list [expr {$low - $half}] [expr {$track - $half}] [expr {$high + $half}] [expr {$track + $half}]] 1
+          }
+        }
+      }
+    }
+    foreach guard [dict keys $guards] {
+      odb::dbBox_create $master $v1 {*}$guard
+    }
+    if {[dict size $guards] > 0} {
+      lappend added $name [dict size $guards]
+    }
+  }
+  return $added
+}
+
 # Report the time of each step
 set step_start [clock seconds]
 # With STEP_CHECKSUM_DIR set, each step also writes the database and prints its SHA-256, so
