@@ -85,8 +85,9 @@ floorplan and scan, slices, feed points, clocks). Two checks failed:
   not hold this rule. The final GDS shows the second cut of each pair: a V1
   inside the clock gate's own layout (``ICGx6p67DC`` at the first marker,
   ``ICGx5p33DC`` at the second), beside the gate's clock pin. No step of the
-  flow repairs it yet, and it stands in ``tb/pending``. The other 320 windows were not run, so further markers of
-  this rule may stand there.
+  flow repaired it then, and it stood in ``tb/pending``. A later diagnostic
+  run of the deck's V1 rules on the whole die found four such markers
+  (``v1_guard.rst``).
 
 Checksums of the first pass are in ``rebuild_08/checksums.txt`` (final DEF
 ``1db98089...``). These are not a release: the run failed.
@@ -110,3 +111,24 @@ project checks passed; ``make signoff`` exits 1 because only SIGNOFF PASS
 passes. Its final DEF has the SHA-256 ``57c624e7...``
 (``rebuild_08/checksums.txt``). No release run was made, since ``--release``
 allows nothing open.
+
+Counts on the restarted final database
+--------------------------------------
+
+The project's reports on the final database of the restart (final DEF
+``57c624e7...``), read after ``signoff-19``:
+
+- ``make hold-cells`` (``rebuild_08/hold_cells.txt``): 2,847 hold cells of
+  289.9 um2, 1.45% of the standard-cell area: 2,627 from hold repair at the
+  clock tree stage, 204 from the repair at global routing, 10 after routing
+  and 6 tap delay cells; 512 of them feed only scan inputs. Release 1.1 had
+  15,787 (``baseline-1.1``); the target is at most 7,800.
+- ``make power-breakdown`` (``rebuild_08/power_breakdown.txt``): 100.686 mW
+  at SS on the workload's activity, equal to ``signoff-19``'s 100.685 mW
+  within 1 uW: clock network 7.84 mW, registers 7.43, combinational 14.36,
+  hold cells 0.084, macros 46.98 plus the 24.0 mW macro addition.
+- ``make clock-branches`` (``rebuild_08/clock_branches.txt``): core_clk
+  insertion of the gated registers 440.5 ps at SS (399.4 to 477.3) and
+  293.4 ps at FF; all registers spread over 96.2 ps at SS and 64.4 ps at
+  FF; every register nine cell levels from the port; the macro clock pins
+  408.3 ps at SS and 270.9 ps at FF.

@@ -72,13 +72,13 @@ below). Figures of `dev-12` are from the development build.
 
 | Target | Goal | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| Hold cells, by `make hold-cells` | at most 7,800 | 15,787 (`baseline-1.1`) | 2,325 on the final database (`dev-12`); `rebuild-08` added 2,627 at the clock tree stage and none at the ECO's scan inputs, not yet counted by the script |
+| Hold cells, by `make hold-cells` | at most 7,800 | 15,787 (`baseline-1.1`) | 2,847 on `rebuild-08`'s final database (after `signoff-19`) |
 | Cell area, sign-off's figure | at most 20,700 um2 | 21,350.7 um2 (`signoff-14`) | 19,967 um2 (`signoff-18`) |
 | Power at SS on the workload | at most 101.6 mW | 103.67 mW (`signoff-14`) | 100.69 mW (`signoff-18`) |
 | Setup and hold, SS, TT, FF, both modes | met | +10.7 ps, +1.41 ps (`signoff-14`) | slack check passed, 36 of 36: setup +8.4 ps at SS, hold +5.19 ps at FF (`signoff-18`) |
 | Slew, DRC | clean | clean (`signoff-14`) | slew passed (`signoff-19`; seven pins 323.9 ps in `signoff-18`); DRC open: two V1.S.2 markers (`signoff-18`, `signoff-19`) |
 | IR drop, LVS, equivalence, gate-level runs | as release 1.1 | passed (`signoff-14`) | passed: 2.09%; 16,683 of 16,683 registers; 24 of 24 (`signoff-18`) |
-| Gated core_clk registers at SS, mean and spread | spread under 120 ps | 501.5 ps, 113.1 ps (`baseline-1.1`) | 445.3 ps, 81.4 ps; all registers 99.8 ps (`dev-12`) |
+| Gated core_clk registers at SS, mean and spread | spread under 120 ps | 501.5 ps, 113.1 ps (`baseline-1.1`) | 440.5 ps, 77.9 ps; all registers 96.2 ps (`rebuild-08`, `make clock-branches`) |
 | Clock check: spread, taps at SS and FF | 120 ps; 10 to 40 ps | 113.1 ps; 16.2 to 31.4 ps (`signoff-14`) | passed in `make signoff` (`rebuild-08`); sign-off's skew 84.4 ps, port skew 32.7 ps for core_clk (`signoff-18`) |
 | Derate cost on the worst 20,000 setup paths | | 42.0 ps (`baseline-1.1`) | 21.5 ps (`dev-12`) |
 | Post-route ECO's nets | only nets of changed cells | 128,262 (`rebuild-07`) | 111 of changed cells, no neighbour's net, no clock net, 0 router violations (`rebuild-08`) |
@@ -132,7 +132,7 @@ open:
 - Signal routing changed the wires of every clock net, so clock nets are routed first but not yet frozen, and the taps and port registers were trimmed on clock-only routes.
 - The hold margins per class come from release 1.1's databases (`hold-corr-01`) and are not yet measured again on release 1.2; `rebuild-08` is the first build with them. The post-route ECO's margins are not measured.
 - The Vt recovery raised 10,355 cells one flavour in `dev-12` with timing unchanged, and took its third round back whole; its margin of 8 ps rests on release 1.1's correlation.
-- All core_clk registers spread over 99.8 ps at SS, under the 120 ps bound but not well under it, since the ungated registers come 16 ps early.
+- All core_clk registers spread over 96.2 ps at SS in `rebuild-08` (99.8 ps in `dev-12`), under the 120 ps bound but not well under it, since the ungated registers come 15 ps early.
 - Open items of the sign-off command stand in `tb/pending` below the lock's row `*`: the drc markers of `signoff-18` and `signoff-19`, with their figure and cause.
 
 ## Tools and use
