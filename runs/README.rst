@@ -794,3 +794,36 @@ that decided something.
      - 
      - 
      - ``eco_repeat.rst``
+   * - ``hold-corr-02``
+     - ``rebuild-08``'s clock tree, global route and routed databases
+     - ``make correlate-hold``: stage estimates against the routed extraction on release 1.2; one endpoint below zero at FF after routing (a scan hop)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``hold_correlation.rst``
+   * - ``v1-diag-01``
+     - ``rebuild-08``'s final GDS
+     - the deck's V1 spacing rules alone on the whole die (diagnostic, not sign-off): V1.S.2 4 markers, all at DC clock gates' CLK pins; V1.S.4 3,748 (stock)
+     - 
+     - 
+     - 
+     - 
+     - 4
+     - 
+     - 
+     - ``v1_guard.rst``
+   * - ``cr-02``
+     - ``rebuild-08``'s ``7_1_global_route.odb``
+     - clock routing with the V1 corner obstructions, 8 threads: 0 violations, no cut in an obstructed place
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``v1_guard.rst``

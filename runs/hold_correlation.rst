@@ -267,6 +267,72 @@ loss grows with path length, the endpoints near that margin lose less than
 the class figure (the 1% point is 18.5 ps for endpoints under 20 ps). Count
 the hold cells that it costs in the first trial of release 1.2.
 
+Release 1.2 measured (hold-corr-02)
+-----------------------------------
+
+``hold-corr-02`` ran the same recipe (``make correlate-hold``, one thread)
+on ``rebuild-08``, the first clean build with the margins above: its
+``6_cts.odb``, ``7_1_global_route.odb`` and ``7_route.odb`` with
+``7_route.spef`` (``hold_correlation/correlation_1_2.txt``). All 55,218 hold
+endpoints match. Routed less estimated hold slack at FF, kept paths, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage and class
+     - Mean
+     - 5% point
+     - 1% point
+     - Margin used
+     - Below 0 after routing
+   * - Clock tree, scan hop
+     - -0.99
+     - -3.47
+     - -6.52
+     - 7
+     - 1
+   * - Clock tree, macro input
+     - +1.49
+     - -7.74
+     - -10.67
+     - 12
+     - 0
+   * - Clock tree, functional
+     - -6.57
+     - -23.23
+     - -30.67
+     - 19
+     - 0
+   * - Global route, scan hop
+     - -0.45
+     - -1.91
+     - -4.21
+     - 8
+     - 1
+   * - Global route, macro input
+     - -1.01
+     - -7.08
+     - -14.93
+     - 9
+     - 0
+   * - Global route, functional
+     - -2.47
+     - -13.60
+     - -16.58
+     - 12
+     - 0
+
+On release 1.2 the clock tree stage's functional estimate lies further from
+routing than on release 1.1 (5% point 23.2 ps against 18.3 ps), and at
+global routing the macro and functional 1% points (14.9 and 16.6 ps) lie
+above the margins of 9 and 12 ps, where release 1.1's lay below them. Yet
+after routing only one endpoint at FF was below zero, a scan hop, and the
+ECO added 10 buffers after routing. The tails lie on endpoints with 20 to
+100 ps of estimated slack, which keep their slack after the loss: of the
+functional endpoints at global routing, 569 have under 20 ps, and their 1%
+point is 10.2 ps. The margins are therefore kept for release 1.2; the ECO's
+own margins are still not measured.
+
 Running it
 ----------
 
