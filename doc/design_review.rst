@@ -446,4 +446,5 @@ findings (H1 to H4), and each changed the plan.
        ``make check-views`` compares release 1.2's LEF pins with release
        1.1's list.
      - Integration notes, section Release 1.2, with ``dev-12``'s routed
-       figures. Open: ``make check-views`` on release 1.2's views.
+       figures; ``make check-views`` on ``rebuild-08``'s views: LEF pins
+       equal release 1.1's list, models within 0.9 ps of the block.

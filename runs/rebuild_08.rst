@@ -132,3 +132,9 @@ The project's reports on the final database of the restart (final DEF
   293.4 ps at FF; all registers spread over 96.2 ps at SS and 64.4 ps at
   FF; every register nine cell levels from the port; the macro clock pins
   408.3 ps at SS and 270.9 ps at FF.
+- ``make check-views`` (``rebuild_08/check_views.txt``): the LEF is 395.28
+  x 98.82 um with 526 signal pins on their edges, and its pin list equals
+  release 1.1's (597 lines); the SS and FF timing models, each written in a
+  session of its own corner, are within 0.9 ps of the block at both
+  corners (FF clock to output 353.5 to 420.4 ps, against 620.9 to 659.9 ps
+  at SS).
