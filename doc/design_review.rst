@@ -406,9 +406,10 @@ findings (H1 to H4), and each changed the plan.
        drivers are trimmed on the routed clock parasitics before signal
        routing.
      - ``cr-01`` and ``dev-12``: clock nets routed alone, taps 14.3 to
-       30.4 ps ahead at SS and 11.5 to 20.0 ps at FF on those routes. Open:
-       the signal routing of ``dev-12`` changed every clock net's wire, and
-       the clock check has not run on a final database of release 1.2.
+       30.4 ps ahead at SS and 11.5 to 20.0 ps at FF on those routes;
+       ``rebuild-09``: taps 18.3 to 34.7 ps at SS and 12.8 to 25.0 ps at FF
+       on the final database, clock check and ``signoff-20`` passed. Open:
+       signal routing still changes every clock net's wire.
    * - H2
      - A cloned ICGx1 cannot drive its group
      - An ICGx1 driving 24 registers (about 19 fF) gives about 170 ps of
@@ -418,8 +419,9 @@ findings (H1 to H4), and each changed the plan.
        aims are derived from the structure at its first trial.
      - ``cts-05`` to ``cts-09``: 1,773 core_clk gates sized until their
        registers see at most 40 ps at SS; ``dev-12`` routed: gated
-       registers 445.3 ps at SS with 81.4 ps of spread. Open: clock-pin slew
-       at TT in sign-off.
+       registers 445.3 ps at SS with 81.4 ps of spread; ``signoff-20``:
+       clock-pin slew 37.6 ps at TT, gated registers 441.8 ps at SS with
+       78.9 ps of spread (``rebuild-09``).
    * - H3
      - The ECO's non-repeat and its broken nets are unexplained
      - Release 1.1's ECO read one routed database byte for byte and wrote

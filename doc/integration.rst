@@ -231,19 +231,23 @@ level, so the drop of the chip grid above M7 is the chip's own budget, and
 it adds to the block's drop at every strap. Each macro is counted at 3 mW,
 which is 4.8 mA at 0.63 V, or 38 mA for the eight macros of F = 4.
 
-The sign-off run ``signoff-09``, on the final database of ``rebuild-04``,
-measured the figures below (``signoff-14`` read the same on release 1.1).
+The sign-off runs measured the figures below: ``signoff-09`` on release
+1.0 (``signoff-14`` read the same on release 1.1) and ``signoff-20`` on
+release 1.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Item
      - ``signoff-09``
+     - ``signoff-20``
    * - Power over the workload at 937.5 ps and SS
      - 103.7 mW
+     - 100.7 mW
    * - Static drop of the block, worst rail
      - 2.13% (13.4 mV)
+     - 2.09% (13.2 mV)
 
 Bank macros
 -----------
@@ -303,10 +307,9 @@ registers moves. Release 1.2 is therefore not a drop-in for a chip whose
 tree is balanced to release 1.1: balance your tree again to release 1.2's
 insertion delays and use its own timing models.
 
-The table gives the core_clk insertion from the clock pin on the routed
-database of the development build ``dev-12``, before its post-route ECO,
-which changes no clock net. Release 1.2 is not signed off, and these
-figures are to be replaced by those of its recorded sign-off run.
+The table gives the core_clk insertion from the clock pin on the final
+database of release 1.2 (``rebuild-09``, signed off in ``signoff-20``),
+beside release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -318,18 +321,18 @@ figures are to be replaced by those of its recorded sign-off run.
    * - ``core_clk`` registers, release 1.1 (``signoff-14``'s database)
      - 439.7 to 552.8, mean 501.5 (gated)
      - 270.9 to 357.7, mean 310.1 (gated)
-   * - ``core_clk`` registers, release 1.2 (``dev-12``)
-     - 401.8 to 483.2, mean 445.3 (gated); 383.4 to 459.8 (ungated)
-     - 268.1 to 327.9, mean 297.3 (gated); 260.6 to 315.9 (ungated)
-   * - ``core_clk`` macro clock pins, release 1.2 (``dev-12``)
-     - 401.9 to 428.3
-     - 264.3 to 287.8
+   * - ``core_clk`` registers, release 1.2 (``rebuild-09``)
+     - 399.1 to 478.0, mean 441.8 (gated); 381.4 to 455.5, mean 426.4 (ungated)
+     - 266.3 to 323.8, mean 294.3 (gated); 258.9 to 311.8, mean 286.7 (ungated)
+   * - ``core_clk`` macro clock pins, release 1.2 (``rebuild-09``)
+     - 400.0 to 425.8, mean 410.2
+     - 262.8 to 286.4, mean 272.1
 
 Both rows are measured from the ``core_clk`` pin by ``flow/clock_branches.tcl``
 with the repair constraints, so they read higher than the clock check's
 figures in section Clocks, which count from the first tree cell. A chip
-balanced to release 1.1 would see release 1.2's gated registers about 56 ps
-earlier at SS and 13 ps earlier at FF, which eats into the hold margin at the
+balanced to release 1.1 would see release 1.2's gated registers about 60 ps
+earlier at SS and 16 ps earlier at FF, which eats into the hold margin at the
 block's outputs.
 
 Basis of the figures
@@ -342,7 +345,9 @@ run, ``signoff-09``, ran on the final database of the clean rebuild
 database passed after it. The release run ``signoff-10`` on the same database
 is recorded in the README. Release 1.1's figures come from ``signoff-14`` and
 its release run ``signoff-16`` on the ECO of the clean rebuild ``rebuild-07``
-(section Release 1.1).
+(section Release 1.1). Release 1.2's come from ``signoff-20`` on the
+final database of the clean rebuild ``rebuild-09`` and its release run on
+the same database (section Release 1.2).
 
 .. list-table::
    :header-rows: 1

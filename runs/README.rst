@@ -827,3 +827,25 @@ that decided something.
      - 
      - 
      - ``v1_guard.rst``
+   * - ``rebuild-09``
+     - release 1.2, clean clone of ``d2f7629``, empty build folder
+     - ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` in 162 minutes with the V1 corner obstructions; routed -35.5 ps, ECO 111 nets, 0 router violations; 2,849 hold cells
+     - +5.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 152,190
+     - 62.6%
+     - ``rebuild_09.rst``
+   * - ``signoff-20``
+     - ``rebuild-09``'s final database
+     - whole sign-off with ``--record``: SIGNOFF PASS, 27 checks passed, drc without marker; the seven project checks passed; figures in ``runs/signoff.csv``
+     - +6.2
+     - 0
+     - +5.33
+     - 
+     - 0
+     - 152,190
+     - 62.6%
+     - ``rebuild_09.rst``
