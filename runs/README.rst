@@ -849,3 +849,14 @@ that decided something.
      - 152,190
      - 62.6%
      - ``rebuild_09.rst``
+   * - ``signoff-21``
+     - ``rebuild-09``'s final database, clone at ``c9dc625``
+     - the release run (``--release``): SIGNOFF PASS, 28 checks passed, record 18 of 18
+     - +6.2
+     - 0
+     - +5.33
+     - 
+     - 0
+     - 152,190
+     - 62.6%
+     - ``rebuild_09.rst``

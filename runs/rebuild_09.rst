@@ -112,3 +112,14 @@ After ``signoff-20``, on the same build folder:
   release 1.1's list; the SS and FF models within 0.8 ps of the block.
 
 Final DEF SHA-256 ``f1eb336a8004d6258ae300a9ffdb917f771dd354c73c20b543439f1dfb79cbb3``.
+
+Release run (signoff-21)
+------------------------
+
+The clone was brought to ``c9dc625``, which adds the recorded figures of
+``signoff-20`` to ``runs/signoff.csv``, and ``signoff run
+signoff/erding_sfp.toml -D build=build/erding_sfp --out
+build/signoff/release_1_2 -j 4 --release`` ran on the same final database
+(``rebuild_09/signoff_21.txt``): ``SIGNOFF PASS erding_sfp: 28 passed``,
+with record 18 of 18 (the figures equal ``signoff-20``'s), in 47 minutes
+and at most 23.3 GB. Release 1.2 is this database.

@@ -3,15 +3,16 @@ Clean rebuilds
 
 A clean rebuild runs ``make signoff`` in a fresh clone with an empty build
 folder, so that every database comes from the repository and the installed
-tools alone. Releases 1.0 and 1.1 were signed off on the rebuilds below.
+tools alone. Releases 1.0, 1.1 and 1.2 were signed off on the rebuilds below.
 Each named rebuild has a record of its own with the tools' lines, and every
 run is listed in `Runs <README.rst>`_, where the earlier rebuilds
 ``rebuild-01`` to ``rebuild-03`` are found as well.
 
 The recorded rebuilds used ``THREADS=14`` on 15 cores, because the flow's results
-repeat only at the same thread count. The timing ECO does not repeat
-exactly even then, because ``optimize_mirroring`` flips cells differently
-from one run to the next (`Repeatability of the post-route ECO
+repeat only at the same thread count. Release 1.1's timing ECO did not
+repeat exactly even then, because ``optimize_mirroring`` flips cells
+differently from one run to the next; release 1.2's ECO mirrors no cell and
+wrote the same database twice (``eco-12``) (`Repeatability of the post-route ECO
 <eco_repeat.rst>`_), and each rebuild after release 1.0 wrote a final DEF
 of its own (see Final databases).
 
@@ -135,6 +136,19 @@ release was made from it.
 
 Record: `Clean build of release 1.2 <rebuild_08.rst>`_.
 
+rebuild-09: release 1.2
+-----------------------
+
+``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+``d2f7629`` with an empty build folder, with the V1 corner obstructions and
+the Vt recovery's slew check, in 162 minutes. Synthesis to global routing
+repeated ``rebuild-08``'s databases. Its sign-off run ``signoff-20`` ended
+SIGNOFF PASS, and the seven project checks passed. The release run ``signoff-21`` (``--release``) on the same
+database, with the clone at ``c9dc625``, passed 28 checks in 47 minutes,
+its record of 18 figures met.
+
+Record: `Clean build of release 1.2 (rebuild-09) <rebuild_09.rst>`_.
+
 Final databases
 ---------------
 
@@ -157,3 +171,9 @@ Final databases
      - ``cf9e23e9bbf511dde36ddc96640b43572f59c8ac1ede34324979e860ebd1f842``
    * - release 1.1, ECO of ``rebuild-07`` (``signoff-14``)
      - ``f216add621b6a0446745367faa44648479d96b4c1d70e12811e365fd145a6373``
+   * - release 1.2 first pass (``rebuild-08``, ``signoff-18``), not a release
+     - ``1db98089f72d910652edeff01e61ead3450ddb05dccb41fcd0eeb33925cd9d60``
+   * - ``rebuild-08`` restarted at the Vt trim (``signoff-19``), not a release
+     - ``57c624e7a81a949f2f806f0a72bc7d92b37a1a43d1d05715dda1d35b966f45fb``
+   * - release 1.2 (``rebuild-09``, ``signoff-20``)
+     - ``f1eb336a8004d6258ae300a9ffdb917f771dd354c73c20b543439f1dfb79cbb3``

@@ -7,6 +7,10 @@ beside release 1.2. The figures come from ``signoff-09`` on ``rebuild-04``
 and ``signoff-14`` on the ECO of ``rebuild-07``, with the checks that
 ``make signoff`` ran after each.
 
+Release 1.0's RTL was frozen at ``bc1ce06`` and its flow files are those of
+``2718821``; it is built at ``faf37a4``. Release 1.1 is built at ``79151c9``,
+where its patches and ECO script stand.
+
 .. csv-table::
    :header: "Target", "Limit", "Release 1.0 (``signoff-09``)", "Release 1.1 (``signoff-14``)"
 
