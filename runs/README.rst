@@ -860,3 +860,14 @@ that decided something.
      - 152,190
      - 62.6%
      - ``rebuild_09.rst``
+   * - ``v1-diag-02``
+     - ``rebuild-09``'s final GDS
+     - the deck's V1 spacing rules alone on the whole die (diagnostic, not sign-off): no V1.S.2 marker; V1.S.4 602 (stock)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``v1_guard.rst``

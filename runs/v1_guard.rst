@@ -58,5 +58,15 @@ cr-02: clock routing with the obstructions
 instance pattern (no access-point warning), the router went from 2,581
 violations to 0 in four iterations (``rebuild-08``: 2,733 to 0 in four), in
 1,071 s. Of its 19,066 VIA12 cuts none lies in an obstructed place
-(``v1_guard/cr_02.txt``). Whether the signal routing and the ECO route as
-cleanly, and whether sign-off's drc passes, is for the next clean build.
+(``v1_guard/cr_02.txt``).
+
+rebuild-09 and v1-diag-02
+-------------------------
+
+The clean build ``rebuild-09`` ran with the obstructions from clock routing
+to the final database: every router ended with 0 violations, and
+``signoff-20`` and the release run ``signoff-21`` passed drc with no marker
+in their sampled windows. ``v1-diag-02`` ran the same diagnostic as
+``v1-diag-01`` on the whole of ``rebuild-09``'s final GDS (11 min): no
+V1.S.2 marker, and 602 V1.S.4 markers (3,748 in ``rebuild-08``), a rule
+that sign-off counts as stock.

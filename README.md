@@ -87,11 +87,11 @@ from a clean checkout with an empty build folder (`rebuild-09`) ended
 SIGNOFF PASS in `signoff-20` with every project check passing, and the release run `signoff-21` (`--release`) on the same database
 ended SIGNOFF PASS with 28 checks passed, its recorded figures equal.
 Every target above is met. Nothing stands in `tb/pending` beyond the lock's
-row `*`. CI last ended `ci: 10 passed, 0 failed` at `a97552f` in a fresh clone with
-an empty `HOME` (751 s). These weaknesses are known:
+row `*`. CI ended `ci: 10 passed, 0 failed` at `5fa4e8a` in a fresh clone with an
+empty `HOME` (713 s). These weaknesses are known:
 
 - Clock nets are routed first, and the taps and port-register drivers are trimmed on those routes, but they are not frozen: signal routing changed the wires of all 2,326 clock nets in `rebuild-09`. The closing guide's method (held nets made special in a DEF session, the changed nets spliced back) is untried. The final taps (18.3 to 34.7 ps) stay inside 10 to 40 ps.
-- The V1.S.2 repair (V1 obstructions in the cell masters at the clock routing stage) is shown on the whole die only for `rebuild-08`'s layout, by a diagnostic run of the deck's V1 rules (`v1-diag-01`); sign-off's drc samples windows of `rebuild-09`, and its sample was clean.
+- Sign-off's drc samples windows of the die. The V1.S.2 repair (V1 obstructions in the cell masters at the clock routing stage) was also checked on the whole of `rebuild-09`'s GDS by a diagnostic run of the deck's V1 rules alone (`v1-diag-02`: no V1.S.2 marker); the deck's other rules were not run on the whole die.
 - Routed setup in `rebuild-09` started at -35.5 ps against -8.4 ps in `rebuild-08`, with different routes from clock routing on; the paths that lost the time were not traced, and the ECO closed them.
 - The ECO wrote the same database twice at 14 threads on `rebuild-08`'s routed database (`eco-12`); the test was not repeated on `rebuild-09`'s, nor at another thread count.
 - Hold at FF is met by 5.33 ps. On release 1.2 the global-route estimate's 1% points for macro inputs and functional paths (14.9 and 16.6 ps) lie above their margins (9 and 12 ps), although only one endpoint fell below zero after routing (`hold-corr-02`); the ECO's own margins are not measured.
