@@ -90,7 +90,7 @@ $(BUILD_DIR)/4_slices.odb: $(STAMPS)/slices.sum
 
 # Global placement and scan stitching
 $(STAMPS)/global_place.sum: $(BUILD_DIR)/4_slices.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/4_slices.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/global_place.tcl flow/chains.tcl)
+	$(call checksum,,$(BUILD_DIR)/4_slices.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/global_place.tcl flow/spares.tcl flow/chains.tcl)
 
 $(BUILD_DIR)/5_1_global_place.odb: $(STAMPS)/global_place.sum
 	@echo "Global placement"

@@ -84,6 +84,33 @@ set chain_lists [lmap flops $chain_lists {
   set flops
 }]
 
+# Keep spare flops off both ends of each chain
+# The end flops are port registers, held close to the clock mean, while an ungated spare flop
+# can arrive up to 60 ps early.
+proc spare_flop {entry} {
+  return [string match spare_* [[lindex $entry 0] getName]]
+}
+set chain_lists [lmap flops $chain_lists {
+  if {[spare_flop [lindex $flops 0]]} {
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+      if {![spare_flop [lindex $flops $index]]} {
+        set flops [concat [list [lindex $flops $index]] [lreplace $flops $index $index]]
+        break
+      }
+    }
+  }
+  if {[spare_flop [lindex $flops end]]} {
+    for {set index [expr {[llength $flops] - 2}]} {$index > 0} {incr index -1} {
+      set entry [lindex $flops $index]
+      if {![spare_flop $entry] && ![string match *first_stage* [[lindex $entry 0] getName]]} {
+        set flops [concat [lreplace $flops $index $index] [list $entry]]
+        break
+      }
+    }
+  }
+  set flops
+}]
+
 # Stitch each chain from scan_in to scan_out
 # The RTL ties scan_out low, so each output leaves its tie net first.
 set chain 0

@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 read_db $build_dir/5_place.odb
 set block [ord::get_db_block]
+set spares_before [spare_state]
 set db [ord::get_db]
 read_sdc $::env(SDC_FILE)
 source [file dirname [info script]]/wire_rc.tcl
@@ -414,6 +415,7 @@ puts [format "Registers %.1f to %.1f ps at SS, mean %.1f ps" [tcl::mathfunc::min
 puts [format "Gate clock pins %.1f to %.1f ps at SS, leaf buffer inputs %.1f to %.1f ps" \
   [tcl::mathfunc::min {*}$gate_arrivals] [tcl::mathfunc::max {*}$gate_arrivals] \
   [tcl::mathfunc::min {*}$leaf_arrivals] [tcl::mathfunc::max {*}$leaf_arrivals]]
+spare_verify $spares_before "the clock tree stage"
 write_db $build_dir/6_cts_tree.odb
 
 # Split the leaf nets whose registers lie far apart
@@ -841,6 +843,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 step_done "Detailed placement"
+spare_verify $spares_before "the clock tree stage"
 write_db $build_dir/6_cts.odb
 
 # Report timing at SS and FF

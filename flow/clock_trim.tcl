@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 read_db $build_dir/7_1_clock_wires.odb
 set block [ord::get_db_block]
+set spares_before [spare_state]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source [file dirname [info script]]/wire_rc.tcl
@@ -271,4 +272,5 @@ foreach inst $changed {
 }
 puts "Trimmed cells: [llength $changed], clock wires stripped: $stripped"
 global_connect
+spare_verify $spares_before "the clock trim"
 write_db $build_dir/7_1_clock_route.odb

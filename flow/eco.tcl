@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 read_db $build_dir/7_route.odb
 set block [ord::get_db_block]
+set spares_before [spare_state]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source [file dirname [info script]]/wire_rc.tcl
@@ -66,7 +67,9 @@ step_done "Design repair"
 # Buffering for setup on global-route parasitics made no progress in 35 minutes at this size,
 # while sizing leaves the nets in place. A 5 ps margin covers the reroute: on rebuild-02 a path
 # repaired to -0.2 ps read -0.25 ps at sign-off.
+spare_flops_hold 1
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization 80
+spare_flops_hold 0
 step_done "Setup repair"
 repair_timing -hold -hold_margin 5 -max_utilization 80
 step_done "Hold repair"
@@ -243,6 +246,7 @@ if {![design_is_routed]} {
   error "the design has unrouted nets"
 }
 global_connect
+spare_verify $spares_before "the timing ECO"
 write_db $build_dir/7_2_eco.odb
 
 # Report timing after the ECO on fresh parasitics

@@ -31,6 +31,10 @@ foreach net $port_nets {
 global_placement -timing_driven -density 0.62
 step_done "Global placement"
 
+# Place the spare groups, whose flops join the chains
+source [file dirname [info script]]/spares.tcl
+step_done "Spare cells"
+
 # Stitch the scan chains by location
 source [file dirname [info script]]/chains.tcl
 step_done "Scan stitching"

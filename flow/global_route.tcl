@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 read_db $build_dir/6_cts.odb
 set block [ord::get_db_block]
+set spares_before [spare_state]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source [file dirname [info script]]/wire_rc.tcl
@@ -179,6 +180,7 @@ filler_placement -prefix FILLER_ $filler_cells
 check_placement -verbose
 global_connect
 step_done "Fill"
+spare_verify $spares_before "global routing"
 write_db $build_dir/7_1_global_route.odb
 
 # Write the summary

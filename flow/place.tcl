@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 read_db $build_dir/5_1_global_place.odb
 set block [ord::get_db_block]
+set spares_before [spare_state]
 read_sdc $::env(SDC_FILE)
 source [file dirname [info script]]/wire_rc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -87,6 +88,7 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+spare_verify $spares_before "placement"
 write_db $build_dir/5_place.odb
 write_def $build_dir/5_place.def
 

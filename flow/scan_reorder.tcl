@@ -156,6 +156,11 @@ proc scan_reorder::chain_misses {block chains} {
     if {[string match *first_stage* [[lindex $flops end] getName]]} {
       lappend misses "chain $chain ends on [[lindex $flops end] getName]"
     }
+    foreach end [list [lindex $flops 0] [lindex $flops end]] {
+      if {[string match spare_* [$end getName]]} {
+        lappend misses "chain $chain has the spare flop [$end getName] at an end"
+      }
+    }
     incr chain
   }
   set off 0
@@ -528,6 +533,30 @@ proc scan_reorder::order_chain {flops head tail} {
         set inst [lindex $order $index]
         set order [concat [lreplace $order $index $index] [list $inst]]
         puts "  moved [$inst getName] to the end, after a first stage"
+        break
+      }
+    }
+  }
+
+  # Keep spare flops off both ends
+  # The end flops are port registers, held close to the clock mean, and an ungated spare flop
+  # can arrive up to 60 ps early.
+  if {[string match spare_* [[lindex $order 0] getName]]} {
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      set inst [lindex $order $index]
+      if {![string match spare_* [$inst getName]]} {
+        set order [concat [list $inst] [lreplace $order $index $index]]
+        puts "  moved [$inst getName] to the start, before a spare flop"
+        break
+      }
+    }
+  }
+  if {[string match spare_* [[lindex $order end] getName]]} {
+    for {set index [expr {[llength $order] - 2}]} {$index > 0} {incr index -1} {
+      set inst [lindex $order $index]
+      if {![string match spare_* [$inst getName]] && ![string match *first_stage* [$inst getName]]} {
+        set order [concat [lreplace $order $index $index] [list $inst]]
+        puts "  moved [$inst getName] to the end, after a spare flop"
         break
       }
     }

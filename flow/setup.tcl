@@ -274,3 +274,60 @@ if {[namespace exists ::ord]} {
     }
   }
 }
+
+# Spare cells
+# OpenROAD's repair commands skip only dont_touch instances, and the spare flops can't be
+# dont_touch while the chains and the clock tree still connect them. Stages therefore record the
+# spares at their start and stop if a command changed one, and commands that only size or swap
+# run with the flops marked dont_touch as well.
+proc spare_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    dict set state $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus] [$inst isDoNotTouch]]
+  }
+  return $state
+}
+
+proc spare_flops_hold {on} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} {
+      $inst setDoNotTouch $on
+    }
+  }
+}
+
+# Stop when a spare cell was changed, moved or removed, or a spare gate's output was connected
+proc spare_verify {before stage} {
+  set after [spare_state]
+  set changed {}
+  dict for {name entry} $before {
+    if {![dict exists $after $name]} {
+      lappend changed "$name removed"
+    } elseif {[dict get $after $name] ne $entry} {
+      lappend changed "$name [dict get $after $name] was $entry"
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name] && ![string match spare_*_flop* $name] && ![string match spare_*_tie* $name]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend changed "$name output on [[$iterm getNet] getName]"
+        }
+      }
+    }
+  }
+  if {[llength $changed] > 0} {
+    puts "Spare cells changed in $stage:"
+    foreach line [lrange $changed 0 19] {
+      puts "  $line"
+    }
+    error "$stage changed [llength $changed] spare cells"
+  }
+  puts "Spare cells unchanged in $stage: [dict size $after]"
+}

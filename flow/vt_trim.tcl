@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 read_db $build_dir/7_2_eco.odb
 set block [ord::get_db_block]
+set spares_before [spare_state]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source [file dirname [info script]]/wire_rc.tcl
@@ -31,7 +32,9 @@ foreach inst [$block getInsts] {
 }
 # The global router must be open for cell swaps, or its callback crashes.
 global_route -start_incremental
+spare_flops_hold 1
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp -verbose
+spare_flops_hold 0
 set swapped 0
 foreach inst [$block getInsts] {
   if {![dict exists $masters_before [$inst getName]]} {
@@ -326,6 +329,8 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $r
 if {[lindex $after 2] < min([lindex $before 2], 0.0)} {
   error "Vt swaps took FF hold from [lindex $before 2] ps to [lindex $after 2] ps"
 }
+
+spare_verify $spares_before "the Vt trim"
 
 # Apply the swaps to a fresh copy of the ECO's database
 # A swap in this session drops the routed wires of the cell's nets (rebuild-03 lost two), so the
