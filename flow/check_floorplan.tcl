@@ -280,12 +280,15 @@ proc chain_loads {net chain} {
 
 # Trace the nine chains from scan_in to scan_out
 set on_chain {}
+set chain_of {}
+set chain_ends {}
 for {set chain 0} {$chain < 9} {incr chain} {
   set expected_clock [expr {$chain < 8 ? "core_clk" : "cfg_clk"}]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   set wrong_clock 0
   set complete 0
+  set first ""
   set last ""
   while {$net ne "NULL" && $length < 100000} {
     set loads [chain_loads $net $chain]
@@ -299,6 +302,10 @@ for {set chain 0} {$chain < 9} {incr chain} {
     }
     set inst [$load getInst]
     dict incr on_chain [$inst getName]
+    dict set chain_of [$inst getName] $chain
+    if {$first eq ""} {
+      set first [$inst getName]
+    }
     if {[clock_port [[$inst findITerm CLK] getNet]] ne $expected_clock} {
       incr wrong_clock
     }
@@ -309,6 +316,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
   check {$complete && $length > 0} "chain $chain runs from scan_in to scan_out through $length flops"
   check {$wrong_clock == 0} "chain $chain has $wrong_clock flops off $expected_clock"
   check {![string match *first_stage* $last]} "chain $chain does not end on a synchronizer's first stage"
+  dict set chain_ends $chain [list $first $last]
 }
 
 # Check that every scannable flop is on exactly one chain
@@ -337,6 +345,291 @@ foreach inst [$block getInsts] {
 }
 check {$unswapped == 0} "$unswapped DFFHQN flops left without scan"
 check {$off_chain == 0 && $twice == 0} "$scan_flops scan flops, $off_chain off every chain, $twice on more than one"
+
+# Check the spare groups against the plan
+source [file dirname [info script]]/spare_plan.tcl
+print_spare_kinds
+lassign [spare_groups $block] groups strays
+set spares [concat {*}[dict values $groups]]
+set spare_count [llength $spares]
+check {$spare_count > 0} [expr {$spare_count > 0 ? "$spare_count spare cells" : "no spare cells in $placed_db"}]
+set missing_masters {}
+foreach {kind master count} $spare_kinds {
+  if {[$db findMaster $master] eq "NULL"} {
+    lappend missing_masters $master
+  }
+}
+check {[llength $missing_masters] == 0} [string trim "[llength $missing_masters] planned masters missing from the libraries $missing_masters"]
+
+# Check the grid and each group's kinds
+set planned_groups [expr {$spare_columns * $spare_rows}]
+set planned_names {}
+foreach {kind master count} $spare_kinds {
+  for {set index 0} {$index < $count} {incr index} {
+    lappend planned_names $kind$index
+  }
+}
+set planned_names [lsort $planned_names]
+set short {}
+set wrong_master 0
+dict for {key cells} $groups {
+  lassign $key column row
+  if {$column >= $spare_columns || $row >= $spare_rows} {
+    lappend strays "spare_${column}_${row}"
+  }
+}
+for {set column 0} {$column < $spare_columns} {incr column} {
+  for {set row 0} {$row < $spare_rows} {incr row} {
+    set cells {}
+    if {[dict exists $groups [list $column $row]]} {
+      set cells [dict get $groups [list $column $row]]
+    }
+    foreach cell $cells {
+      lassign $cell kind index inst
+      if {[dict exists $spare_kinds $kind] && [[$inst getMaster] getName] ne [dict get $spare_kinds $kind]} {
+        incr wrong_master
+      }
+    }
+    if {[lsort [lmap cell $cells { string cat [lindex $cell 0] [lindex $cell 1] }]] ne $planned_names} {
+      lappend short "spare_${column}_${row} ([llength $cells] cells)"
+    }
+  }
+}
+check {[dict size $groups] == $planned_groups && [llength $strays] == 0} \
+  [string trim "[dict size $groups] spare groups on the $spare_columns x $spare_rows grid, $planned_groups planned, [llength $strays] names off the plan [lrange $strays 0 3]"]
+check {[llength $short] == 0} [string trim "[llength $short] groups without exactly the planned kinds [lrange $short 0 3]"]
+check {$wrong_master == 0} "$wrong_master spare cells on another master than their kind's"
+
+# Check fixed placement and dont_touch
+set unfixed 0
+set wrong_touch 0
+foreach cell $spares {
+  lassign $cell kind index inst
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    incr unfixed
+  }
+  if {[$inst isDoNotTouch] != ($kind ne "flop")} {
+    incr wrong_touch
+  }
+}
+check {$unfixed == 0} "$unfixed spare cells not FIRM"
+check {$wrong_touch == 0} "$wrong_touch spare cells with the wrong dont_touch (gates and ties set, flops clear)"
+
+# Find the slice flop columns: the fixed flops beside each macro, by the nearest macro edge
+set keepouts {}
+set halo [ord::microns_to_dbu $macro_halo]
+foreach entry $macros {
+  lassign $entry bank inst
+  set box [$inst getBBox]
+  lappend keepouts [list halo [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set columns [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] ||
+      [$inst getPlacementStatus] ne "FIRM" || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set nearest ""
+  set gap Inf
+  foreach entry $macros {
+    set macro_box [[lindex $entry 1] getBBox]
+    set distance [expr {max([$macro_box xMin] - [$box xMax], [$box xMin] - [$macro_box xMax])}]
+    if {$distance < $gap} {
+      set gap $distance
+      set nearest [lindex $entry 0]
+    }
+  }
+  if {[dict exists $columns $nearest]} {
+    lassign [dict get $columns $nearest] count left bottom right top
+    dict set columns $nearest [list [incr count] [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+      [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+  } else {
+    dict set columns $nearest [list 1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach bank [lsort -integer [dict keys $columns]] {
+  lassign [dict get $columns $bank] count left bottom right top
+  puts [format "Slice flop columns of bank %d: %d fixed flops, x %.2f to %.2f um (%.2f um wide), y %.2f to %.2f um" \
+    $bank $count [microns $left] [microns $right] [microns [expr {$right - $left}]] [microns $bottom] [microns $top]]
+  lappend keepouts [list slice $left $bottom $right $top]
+}
+check {[dict size $columns] == $bank_count} "slice flop columns found beside [dict size $columns] of $bank_count macros"
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Check the spare cells against the keep-outs and the rows
+# The pins lie between the core and the die edge, so a cell on a row is clear of their access strips.
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set intruders [dict create]
+set off_rows 0
+foreach cell $spares {
+  set box [[lindex $cell 2] getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout kind left bottom right top
+    if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+      dict incr intruders $kind
+    }
+  }
+  set inside 0
+  if {[dict exists $row_spans [$box yMin]]} {
+    foreach span [dict get $row_spans [$box yMin]] {
+      if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
+        set inside 1
+      }
+    }
+  }
+  if {!$inside} {
+    incr off_rows
+  }
+}
+foreach {kind label} {halo "macros and their halos" slice "the slices' flop columns" blockage "placement blockages"} {
+  set count [expr {[dict exists $intruders $kind] ? [dict get $intruders $kind] : 0}]
+  check {$count == 0} "$count spare cells on $label"
+}
+check {$off_rows == 0} "$off_rows spare cells off the rows"
+
+# Check the reach from every row site to the nearest group centre
+set centres {}
+set widest 0
+dict for {key cells} $groups {
+  lassign [spare_centre $cells] x y
+  lappend centres [list "spare_[join $key _]" $x $y]
+  foreach cell $cells {
+    set box [[lindex $cell 2] getBBox]
+    set widest [expr {max($widest, abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y))}]
+  }
+}
+if {[llength $centres] > 0} {
+  lassign [spare_worst_reach $block $centres] reach x y nearest
+  set reach [microns [expr {round($reach)}]]
+  puts [format "Spare cells lie within %.2f um (Manhattan) of their group centre" [microns [expr {round($widest)}]]]
+  check {$reach <= $spare_reach_limit} [format "worst reach %.2f um within %.0f um, from the row site at (%.2f, %.2f) um to %s" \
+    $reach $spare_reach_limit [microns [expr {round($x)}]] [microns [expr {round($y)}]] $nearest]
+} else {
+  check 0 "reach not measured without spare groups"
+}
+
+# Check the ties, the gate inputs and outputs, and the flops' D pins
+set tie_loads {}
+set untied 0
+set driving 0
+set flop_d_off 0
+dict for {key cells} $groups {
+  set low_net NULL
+  set high_net NULL
+  foreach cell $cells {
+    lassign $cell kind index inst
+    if {$kind eq "tielo" && [$inst findITerm L] ne "NULL"} {
+      set low_net [[$inst findITerm L] getNet]
+    } elseif {$kind eq "tiehi" && [$inst findITerm H] ne "NULL"} {
+      set high_net [[$inst findITerm H] getNet]
+    }
+  }
+  foreach net [list $low_net $high_net] {
+    if {$net ne "NULL"} {
+      lappend tie_loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  foreach cell $cells {
+    lassign $cell kind index inst
+    if {$kind in {tielo tiehi}} {
+      continue
+    }
+    if {$kind eq "flop"} {
+      if {$low_net eq "NULL" || [[$inst findITerm D] getNet] ne $low_net} {
+        incr flop_d_off
+      }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL" || ($net ne $low_net && $net ne $high_net)} {
+          incr untied
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL" &&
+                [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr driving
+      }
+    }
+  }
+}
+set tie_count [llength $tie_loads]
+set most_loads [expr {$tie_count > 0 ? [tcl::mathfunc::max {*}$tie_loads] : 0}]
+set least_loads [expr {$tie_count > 0 ? [tcl::mathfunc::min {*}$tie_loads] : 0}]
+check {$tie_count == 2 * [dict size $groups] && $tie_count > 0 && $most_loads <= $spare_tie_limit} \
+  "$tie_count spare tie nets with $least_loads to $most_loads loads, at most $spare_tie_limit"
+check {$untied == 0} "$untied spare gate inputs off their group's ties"
+check {$driving == 0} "$driving spare gate outputs connected to a load"
+check {$flop_d_off == 0} "$flop_d_off spare flops with D off their group's TIELO"
+
+# Check the spare flops on the chains, away from both ends and in their own chain's region
+# A chain's region is the span of its other flops' origins along the strip, as the stitching
+# splits the flops by origin, so neighbouring regions meet at one x.
+set spans [dict create]
+dict for {name chain} $chain_of {
+  if {[string match spare_* $name]} {
+    continue
+  }
+  set x [lindex [[$block findInst $name] getLocation] 0]
+  if {[dict exists $spans $chain]} {
+    lassign [dict get $spans $chain] left right
+    dict set spans $chain [list [expr {min($left, $x)}] [expr {max($right, $x)}]]
+  } else {
+    dict set spans $chain [list $x $x]
+  }
+}
+set flops 0
+set off_chain 0
+set at_end {}
+set outside_region {}
+set wrong_enable 0
+set wrong_clock 0
+foreach cell $spares {
+  lassign $cell kind index inst
+  if {$kind ne "flop"} {
+    continue
+  }
+  incr flops
+  set name [$inst getName]
+  if {[clock_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+    incr wrong_enable
+  }
+  if {[clock_port [[$inst findITerm CLK] getNet]] ne "core_clk"} {
+    incr wrong_clock
+  }
+  if {![dict exists $chain_of $name]} {
+    incr off_chain
+    continue
+  }
+  set chain [dict get $chain_of $name]
+  if {$name in [dict get $chain_ends $chain]} {
+    lappend at_end "$name (chain $chain)"
+  }
+  set x [lindex [$inst getLocation] 0]
+  dict for {other span} $spans {
+    lassign $span left right
+    if {$other != $chain && $other < 8 && $x > $left && $x < $right} {
+      lappend outside_region "$name (chain $chain, inside chain $other)"
+      break
+    }
+  }
+}
+check {$flops > 0 && $off_chain == 0} "$flops spare flops, $off_chain off every chain"
+check {[llength $at_end] == 0} [string trim "[llength $at_end] spare flops first or last on a chain [lrange $at_end 0 3]"]
+check {[llength $outside_region] == 0} \
+  [string trim "[llength $outside_region] spare flops inside another core chain's span [lrange $outside_region 0 3]"]
+check {$wrong_enable == 0} "$wrong_enable spare flops with SE off scan_en"
+check {$wrong_clock == 0} "$wrong_clock spare flops with CLK off core_clk"
 
 # Give the verdict
 if {$failures > 0} {
