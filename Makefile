@@ -383,6 +383,42 @@ check-floorplan: $(if $(CHECK_DB),$(CHECK_DB),$(BUILD_DIR)/5_place.odb)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components"; exit $${PIPESTATUS[0]}
 
+# Bad inputs for the floorplan check, made from a database with spare cells by
+# tests/floorplan/spare_faults.tcl. The check must fail on each with the miss that was planted,
+# and that miss must be absent from its run on the database itself.
+FLOORPLAN_TEST_DB ?= $(BUILD_DIR)/5_1_global_place.odb
+FLOORPLAN_BAD_DIR := $(BUILD_DIR)/check_floorplan_bad
+SPARE_FAULTS := "slice_column:spare cells on the slices' flop columns" "chain_end:spare flops first or last on a chain" \
+  "gate_output:spare gate outputs connected to a load" "no_spares:no spare cells"
+.PHONY: check-floorplan-test
+check-floorplan-test:
+	@test -f $(FLOORPLAN_TEST_DB) || { echo "FAIL check-floorplan-test: $(FLOORPLAN_TEST_DB) does not exist"; exit 1; }
+	@bad=$(FLOORPLAN_BAD_DIR); rm -rf $$bad; mkdir -p $$bad; \
+	echo "Floorplan check on $(FLOORPLAN_TEST_DB)"; \
+	CHECK_DB=$(FLOORPLAN_TEST_DB) CHECK_STAGE=global $(OPENROAD) flow/check_floorplan.tcl > $$bad/good.log 2>&1; \
+	tail -1 $$bad/good.log; \
+	failed=0; cases=0; \
+	for fault in $(SPARE_FAULTS); do \
+	  case=$${fault%%:*}; miss=$${fault#*:}; cases=$$((cases + 1)); \
+	  echo "Bad input $$case"; \
+	  if ! SPARE_FAULT=$$case GOOD_DB=$(FLOORPLAN_TEST_DB) BAD_DB=$$bad/$$case.odb \
+	    $(OPENROAD) tests/floorplan/spare_faults.tcl > $$bad/$$case.fault.log 2>&1; then \
+	    tail -3 $$bad/$$case.fault.log; echo "miss: no bad input $$case"; continue; \
+	  fi; \
+	  grep "^Planted" $$bad/$$case.fault.log; \
+	  CHECK_DB=$$bad/$$case.odb CHECK_STAGE=global $(OPENROAD) flow/check_floorplan.tcl > $$bad/$$case.log 2>&1; \
+	  status=$$?; \
+	  if grep -q "^FAIL: .*$$miss" $$bad/good.log; then \
+	    echo "miss: \"$$miss\" fails on $(FLOORPLAN_TEST_DB) as well"; \
+	  elif [ $$status -ne 0 ] && grep "^FAIL: .*$$miss" $$bad/$$case.log; then \
+	    failed=$$((failed + 1)); \
+	  else \
+	    echo "miss: the check did not fail $$case on \"$$miss\""; tail -1 $$bad/$$case.log; \
+	  fi; \
+	done; \
+	if [ $$failed -ne $$cases ]; then echo "FAIL check-floorplan-test: $$failed of $$cases bad inputs failed the check"; exit 1; fi; \
+	echo "PASS check-floorplan-test: $$cases of $$cases bad inputs failed the check"
+
 # Gate after global placement: unmatched names, unconstrained endpoints, macros and supplies
 check-global-place: $(BUILD_DIR)/5_1_global_place.odb
 	@echo "Global placement gate"
