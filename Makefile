@@ -634,6 +634,15 @@ power-breakdown:
 	  $(OPENROAD) flow/power_breakdown.tcl > $(LOGS)/power_breakdown.log 2>&1 || { tail -20 $(LOGS)/power_breakdown.log; exit 1; }
 	@grep -vE "^\[(INFO|WARNING)" $(LOGS)/power_breakdown.log | tail -30
 
+# Spare cells by kind and group, their area, reach and tie loads, by default on the final
+# database, with their power from the power breakdown of the same database
+.PHONY: spares
+spares:
+	@mkdir -p $(LOGS)
+	CHECK_DB=$(or $(CHECK_DB),$(BUILD_DIR)/final.odb) POWER_LOG=$(LOGS)/power_breakdown.log \
+	  $(OPENROAD) flow/spares_report.tcl > $(LOGS)/spares.log 2>&1 || { tail -20 $(LOGS)/spares.log; exit 1; }
+	@cat $(REPORTS)/spares.txt
+
 # core_clk insertion by branch kind at SS and FF, one corner a session
 clock-branches:
 	@mkdir -p $(LOGS)

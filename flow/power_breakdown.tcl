@@ -94,14 +94,17 @@ close $handle
 puts "[dict size $hold_cells] hold cells listed in $hold_list"
 
 # Sort every cell into a group
-# Macros and hold cells come first, so a tap delay cell on a clock net counts as a hold cell. The
-# clock network is every other cell with a pin on a clock net that is not a register, clock gates
-# and the tree builder's dummy loads included.
+# Macros, spare cells and hold cells come first, so a tap delay cell on a clock net counts as a
+# hold cell and a spare flop as a spare. The clock network is every other cell with a pin on a
+# clock net that is not a register, clock gates and the tree builder's dummy loads included.
 proc cell_group {inst} {
   global hold_cells
   set master [$inst getMaster]
   if {[$master isBlock]} {
     return macros
+  }
+  if {[string match spare_* [$inst getName]]} {
+    return spares
   }
   if {[dict exists $hold_cells [$inst getName]]} {
     return "hold cells"
@@ -136,13 +139,16 @@ foreach line [split [read $handle] \n] {
 close $handle
 
 # Add up the power of each group
-set groups {"clock network" registers combinational "hold cells" macros "fill and taps"}
+set groups {"clock network" registers combinational "hold cells" spares macros "fill and taps"}
 set signoff_group_names {clock sequential combinational macro}
 set totals [dict create]
 foreach group [concat $groups [lmap group $signoff_group_names { list signoff $group }] all] {
   dict set totals $group {0.0 0.0 0.0}
 }
 set cells [dict create]
+foreach group $groups {
+  dict set cells $group 0
+}
 set pins 0
 set unannotated 0
 

@@ -116,8 +116,8 @@ the only sign-off.
 | `make check-floorplan check-slvt scan-shift four-state` | floorplan, SLVT share, scan shift, four-state reset |
 | `make check-slices check-feeds check-clocks check-views` | slices, feed points, clock spread and taps, views |
 | `make chip-slices` | the slice script on a chip database |
-| `make check-vt-trim-test`, `make bank-report` | Vt trim on an open net, bank loop endpoints |
-| `make hold-cells power-breakdown clock-branches` | hold cells by role, power by group from a sign-off run, core_clk insertion by branch kind |
+| `make check-vt-trim-test`, `make check-floorplan-test`, `make bank-report` | Vt trim on an open net, floorplan check on misplaced or miswired spare cells, bank loop endpoints |
+| `make hold-cells power-breakdown clock-branches spares` | hold cells by role, power by group from a sign-off run, core_clk insertion by branch kind, spare cells by kind and group with their area, reach, tie loads and power |
 | `make correlate-hold`, `make correlate-rc` | hold and setup estimates of the stages against the routed extraction |
 | `signoff run signoff/erding_sfp.toml --only bench` | the testbench on the RTL |
 | `python3 model/generate_cases.py` | rewrites `tests/cases/` from the reference model |
