@@ -98,7 +98,7 @@ $(BUILD_DIR)/5_1_global_place.odb: $(STAMPS)/global_place.sum
 
 # Repair and detailed placement
 $(STAMPS)/place.sum: $(BUILD_DIR)/5_1_global_place.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/5_1_global_place.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/place.tcl)
+	$(call checksum,,$(BUILD_DIR)/5_1_global_place.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/place.tcl flow/layout_boxes.tcl)
 
 $(BUILD_DIR)/5_place.odb: $(STAMPS)/place.sum
 	@echo "Placement"
@@ -211,7 +211,7 @@ check-vt-trim-test:
 
 # Final database and DEF
 $(STAMPS)/final.sum: $(BUILD_DIR)/7_3_vt_trim.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/7_3_vt_trim.odb flow/setup.tcl flow/final.tcl)
+	$(call checksum,,$(BUILD_DIR)/7_3_vt_trim.odb flow/setup.tcl flow/final.tcl flow/layout_boxes.tcl)
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.sum
 	@echo "Final database"

@@ -17,23 +17,5 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
 # Write instance boxes for the layout picture
-set handle [open $build_dir/final.boxes w]
-set die [$block getDieArea]
-puts $handle "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} {
-    continue
-  } elseif {[$master isBlock]} {
-    set kind macro
-  } elseif {[$master getType] ne "CORE"} {
-    set kind tap
-  } elseif {[$master isSequential]} {
-    set kind flop
-  } else {
-    set kind logic
-  }
-  set box [$inst getBBox]
-  puts $handle "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
-close $handle
+source [file dirname [info script]]/layout_boxes.tcl
+write_layout_boxes $block $build_dir/final.boxes

@@ -5,15 +5,23 @@ import pya
 picture = pya.Layout()
 picture.dbu = 0.001
 canvas = picture.create_cell("picture")
-kinds = [("macro", 0x404040), ("flop", 0x2060d0), ("logic", 0x80c080), ("tap", 0xc0c0c0), ("die", 0x000000)]
+kinds = [("macro", 0x404040), ("flop", 0x2060d0), ("logic", 0x80c080), ("tap", 0xc0c0c0), ("spare", 0xe00000),
+         ("group", 0xe00000), ("die", 0x000000)]
+outlined = ("group", "die")
 layers = dict((kind, picture.layer(number, 0)) for number, (kind, colour) in enumerate(kinds))
 counts = dict((kind, 0) for kind, colour in kinds)
+
+# Widen each spare group's outline by 3 um, since a group spans only a few pixels
+margin = 3000
 with open(boxes) as handle:
     for line in handle:
         kind, x0, y0, x1, y1 = line.split()
-        canvas.shapes(layers[kind]).insert(pya.Box(int(x0), int(y0), int(x1), int(y1)))
+        box = pya.Box(int(x0), int(y0), int(x1), int(y1))
+        if kind == "group":
+            box = box.enlarged(margin, margin)
+        canvas.shapes(layers[kind]).insert(box)
         counts[kind] += 1
-print("Read " + ", ".join("%d %s" % (counts[kind], kind) for kind, colour in kinds[:4]))
+print("Read " + ", ".join("%d %s" % (counts[kind], kind) for kind, colour in kinds[:-1]))
 
 # Save at the block's 4:1 aspect
 view = pya.LayoutView()
@@ -27,7 +35,9 @@ while not iterator.at_end():
     colour = colours[properties.source_layer]
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = 1 if properties.source_layer == len(kinds) - 1 else 0
+    outline = kinds[properties.source_layer][0] in outlined
+    properties.dither_pattern = 1 if outline else 0
+    properties.width = 3 if kinds[properties.source_layer][0] == "group" else 1
     view.set_layer_properties(iterator, properties)
     iterator.next()
 view.set_config("background-color", "#ffffff")
