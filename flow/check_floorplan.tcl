@@ -400,9 +400,12 @@ check {[dict size $groups] == $planned_groups && [llength $strays] == 0} \
 check {[llength $short] == 0} [string trim "[llength $short] groups without exactly the planned kinds [lrange $short 0 3]"]
 check {$wrong_master == 0} "$wrong_master spare cells on another master than their kind's"
 
-# Check fixed placement and dont_touch
+# Check fixed placement, dont_touch and supplies
+# global_connect skips dont_touch cells (ODB-0383), so spare gates and ties get their supplies
+# only where they are created.
 set unfixed 0
 set wrong_touch 0
+set unsupplied 0
 foreach cell $spares {
   lassign $cell kind index inst
   if {[$inst getPlacementStatus] ne "FIRM"} {
@@ -411,9 +414,15 @@ foreach cell $spares {
   if {[$inst isDoNotTouch] != ($kind ne "flop")} {
     incr wrong_touch
   }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unsupplied
+    }
+  }
 }
 check {$unfixed == 0} "$unfixed spare cells not FIRM"
 check {$wrong_touch == 0} "$wrong_touch spare cells with the wrong dont_touch (gates and ties set, flops clear)"
+check {$unsupplied == 0} "$unsupplied spare supply pins unconnected"
 
 # Find the slice flop columns: the fixed flops beside each macro, by the nearest macro edge
 set keepouts {}
