@@ -583,7 +583,8 @@ check {$flop_d_off == 0} "$flop_d_off spare flops with D off their group's TIELO
 
 # Check the spare flops on the chains, away from both ends and in their own chain's region
 # A chain's region is the span of its other flops' origins along the strip, as the stitching
-# splits the flops by origin, so neighbouring regions meet at one x.
+# splits the flops by origin. Legalization moves the flops at a boundary across it, so a spare
+# flop may lie outside its region by up to one 5 um stitching column.
 set spans [dict create]
 dict for {name chain} $chain_of {
   if {[string match spare_* $name]} {
@@ -600,7 +601,8 @@ dict for {name chain} $chain_of {
 set flops 0
 set off_chain 0
 set at_end {}
-set outside_region {}
+set outside 0
+set outside_flop ""
 set wrong_enable 0
 set wrong_clock 0
 foreach cell $spares {
@@ -625,18 +627,17 @@ foreach cell $spares {
     lappend at_end "$name (chain $chain)"
   }
   set x [lindex [$inst getLocation] 0]
-  dict for {other span} $spans {
-    lassign $span left right
-    if {$other != $chain && $other < 8 && $x > $left && $x < $right} {
-      lappend outside_region "$name (chain $chain, inside chain $other)"
-      break
-    }
+  lassign [dict get $spans $chain] left right
+  set distance [microns [expr {max(0, $left - $x, $x - $right)}]]
+  if {$distance > $outside} {
+    set outside $distance
+    set outside_flop " ($name on chain $chain)"
   }
 }
 check {$flops > 0 && $off_chain == 0} "$flops spare flops, $off_chain off every chain"
 check {[llength $at_end] == 0} [string trim "[llength $at_end] spare flops first or last on a chain [lrange $at_end 0 3]"]
-check {[llength $outside_region] == 0} \
-  [string trim "[llength $outside_region] spare flops inside another core chain's span [lrange $outside_region 0 3]"]
+check {$outside <= 5.0} [format "spare flops lie at most %.2f um outside their chain's region%s, within 5 um" \
+  $outside $outside_flop]
 check {$wrong_enable == 0} "$wrong_enable spare flops with SE off scan_en"
 check {$wrong_clock == 0} "$wrong_clock spare flops with CLK off core_clk"
 
