@@ -5,7 +5,7 @@ set spare_rows 4
 set spare_reach_limit 30.0
 set spare_tie_limit 24
 
-# Kinds of one group: name, master and count
+# List the kinds of one group: name, master and count
 # A master missing from the kit's RVT library is replaced here by its nearest one, and the
 # floorplan check and the spare report read the change from this table.
 set spare_kinds {
@@ -85,7 +85,7 @@ proc spare_worst_reach {block centres} {
     set first [expr {$row_x + [$site getWidth] / 2.0}]
     set last [expr {$first + ($sites - 1) * $pitch}]
 
-    # Prefix and suffix minima
+    # Take the minima from the west and from the east
     set west {}
     set least Inf
     foreach centre $centres {
@@ -100,7 +100,7 @@ proc spare_worst_reach {block centres} {
     }
     set east [lreverse $east]
 
-    # Candidate sites: row ends and the sites either side of each meeting point
+    # Evaluate the row ends and the sites either side of each meeting point
     set candidates [list $first $last]
     for {set index 0} {$index < $count - 1} {incr index} {
       set meet [expr {([lindex $east [expr {$index + 1}]] - [lindex $west $index]) / 2.0}]

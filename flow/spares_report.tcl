@@ -65,7 +65,7 @@ for {set row [expr {$spare_rows - 1}]} {$row >= 0} {incr row -1} {
 }
 lappend lines ""
 
-# Share of the standard cell area, as sign-off counts it: logic and tie cells, without taps and fill
+# Add up the standard cell area as sign-off counts it, logic and tie cells without taps and fill
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -78,7 +78,7 @@ set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$c
 lappend lines [format "Spare area %.2f um2, %.2f%% of the standard cell area of %.1f um2 and %.2f points of utilization" \
   $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area [expr {100.0 * $spare_area / $core_area}]]
 
-# Reach and group size
+# Find the worst reach
 set centres {}
 dict for {key cells} $groups {
   lappend centres [list "spare_[join $key _]" {*}[spare_centre $cells]]
@@ -88,7 +88,7 @@ lappend lines [format "Worst reach %.2f um (limit %.0f um), from the row site at
   [ord::dbu_to_microns [expr {round($reach)}]] $spare_reach_limit [ord::dbu_to_microns [expr {round($x)}]] \
   [ord::dbu_to_microns [expr {round($y)}]] $nearest]
 
-# Tie loads
+# Count the tie loads
 set tie_loads {}
 foreach cell $spares {
   lassign $cell kind index inst
