@@ -396,7 +396,7 @@ check-floorplan-test:
 	@bad=$(FLOORPLAN_BAD_DIR); rm -rf $$bad; mkdir -p $$bad; \
 	echo "Floorplan check on $(FLOORPLAN_TEST_DB)"; \
 	CHECK_DB=$(FLOORPLAN_TEST_DB) CHECK_STAGE=global $(OPENROAD) flow/check_floorplan.tcl > $$bad/good.log 2>&1; \
-	tail -1 $$bad/good.log; \
+	echo "On the database itself: $$(tail -1 $$bad/good.log)"; \
 	failed=0; cases=0; \
 	for fault in $(SPARE_FAULTS); do \
 	  case=$${fault%%:*}; miss=$${fault#*:}; cases=$$((cases + 1)); \
