@@ -452,7 +452,7 @@ check-function:
 # The checks of the placed database take it as it is (-o), because sub-makes that checked the
 # stage sums at the same time would race on the same checksum files.
 CI_DIR = $(LOGS)/ci
-CI_STEPS := model cases function four-state global-place gate floorplan slvt scan-shift early
+CI_STEPS := model cases function four-state global-place gate floorplan floorplan-test slvt scan-shift early
 CI_PLACED = -o $(BUILD_DIR)/5_1_global_place.odb
 CHECK_PLACED = CHECK_DB=$(BUILD_DIR)/5_1_global_place.odb
 
@@ -502,13 +502,16 @@ ci-four-state:
 ci-global-place:
 	$(call ci_step,global-place,global-place)
 
-ci-gate ci-floorplan ci-slvt ci-scan-shift ci-early: ci-global-place
+ci-gate ci-floorplan ci-floorplan-test ci-slvt ci-scan-shift ci-early: ci-global-place
 
 ci-gate:
 	$(call ci_step,gate,$(CI_PLACED) check-global-place)
 
 ci-floorplan:
 	$(call ci_step,floorplan,$(CI_PLACED) check-floorplan $(CHECK_PLACED) CHECK_STAGE=global)
+
+ci-floorplan-test:
+	$(call ci_step,floorplan-test,$(CI_PLACED) check-floorplan-test FLOORPLAN_TEST_DB=$(BUILD_DIR)/5_1_global_place.odb)
 
 ci-slvt:
 	$(call ci_step,slvt,check-slvt $(CHECK_PLACED))
