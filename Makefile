@@ -378,6 +378,27 @@ correlate-hold:
 	done
 	@CORRELATE_SIDE=compare CORRELATE_DIR=$(HOLD_CORRELATE_DIR) $(OPENROAD) flow/correlate_hold.tcl
 
+# Setup paths that lost time from global to detailed routing, at SS: each database is timed in
+# a session of its own, so that estimates and extraction never mix
+TRACE_DIR ?= $(BUILD_DIR)/route_trace
+TRACE_PATHS ?= 20
+CLOCK_DB ?= $(BUILD_DIR)/7_1_clock_route.odb
+CLOCK_SPEF ?= $(BUILD_DIR)/7_1_clock_wires.spef
+TRACE_STAGES ?= global_route_slack routed global_route clock_route compare
+.PHONY: route-trace
+route-trace:
+	@mkdir -p $(LOGS) $(TRACE_DIR)
+	@for stage in $(TRACE_STAGES); do \
+	  log=$(LOGS)/route_trace_$$stage.log; \
+	  echo "Route trace stage $$stage, log in $$log"; \
+	  TRACE_STAGE=$$stage TRACE_DIR=$(TRACE_DIR) TRACE_PATHS=$(TRACE_PATHS) TIMING_CORNER=slow \
+	    GRT_DB=$(GRT_DB) RC_FILE=$(RC_FILE) ROUTED_DB=$(ROUTED_DB) ROUTED_SPEF=$(ROUTED_SPEF) \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	    $(OPENROAD) flow/route_trace.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -E "^(SS setup|FAIL|[0-9]+ endpoints)|done in" $$log || true; \
+	done
+	$(if $(filter compare,$(TRACE_STAGES)),@cat $(TRACE_DIR)/route_trace.txt)
+
 # Floorplan and scan check on the placed database
 check-floorplan: $(if $(CHECK_DB),$(CHECK_DB),$(BUILD_DIR)/5_place.odb)
 	@mkdir -p $(LOGS)
