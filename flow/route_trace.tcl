@@ -540,6 +540,13 @@ switch -- $stage {
     }
     set listed [require_lines $out_dir/listed_endpoints.txt]
 
+    # Name the generator and the databases
+    say "Written by flow/route_trace.tcl (make route-trace)"
+    foreach variable {GRT_DB ROUTED_DB ROUTED_SPEF CLOCK_DB CLOCK_SPEF} {
+      say "  $variable [value_or [array get ::env] $variable {not set}]"
+    }
+    say ""
+
     # Report the totals of each side
     say "Setup at SS"
     say [format "  %-14s %9s %10s %9s %9s" side endpoints "WNS ps" "TNS ps" failing]
