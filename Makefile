@@ -384,7 +384,7 @@ TRACE_DIR ?= $(BUILD_DIR)/route_trace
 TRACE_PATHS ?= 20
 CLOCK_DB ?= $(BUILD_DIR)/7_1_clock_route.odb
 CLOCK_SPEF ?= $(BUILD_DIR)/7_1_clock_wires.spef
-TRACE_STAGES ?= global_route_slack routed global_route clock_route compare
+TRACE_STAGES ?= global_route_slack routed routing_guides global_route clock_route compare
 .PHONY: route-trace
 route-trace:
 	@mkdir -p $(LOGS) $(TRACE_DIR)

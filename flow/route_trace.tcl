@@ -360,15 +360,20 @@ proc trace_again {parts with_cells} {
   return [list $traced $nets]
 }
 
+# Read a database and estimate its wires from the global-route guides that it keeps
+proc estimate_from_guides {database args} {
+  require_file $database
+  require_file $::env(RC_FILE)
+  read_design $database
+  source $::env(RC_FILE)
+  estimate_parasitics -global_routing {*}$args
+  step_done "Estimating parasitics from the guides of $database"
+}
+
 switch -- $stage {
   global_route_slack {
     # Time every endpoint on the global-route estimates
-    require_file $::env(GRT_DB)
-    require_file $::env(RC_FILE)
-    read_design $::env(GRT_DB)
-    source $::env(RC_FILE)
-    estimate_parasitics -global_routing
-    step_done "Estimating parasitics"
+    estimate_from_guides $::env(GRT_DB)
     if {[write_endpoint_slacks $out_dir/global_route_endpoints.txt] == 0} {
       fail "no constrained endpoint on the global routes"
     }
@@ -449,16 +454,20 @@ switch -- $stage {
     step_done "Measuring [llength $lines] routed nets"
     step_done "Guides of [write_guides $out_dir/routed_guides.txt] signal nets"
   }
+  routing_guides {
+    # Time every endpoint and the same paths on the routing stage's own global route, whose
+    # guides the routed database keeps, to separate that global route from the detailed router
+    estimate_from_guides $::env(ROUTED_DB)
+    write_endpoint_slacks $out_dir/routing_guides_endpoints.txt
+    lassign [trace_again {} 0] traced nets
+    write_lines $out_dir/routing_guides_paths.txt $traced
+    step_done "Tracing [llength $traced] paths"
+  }
   global_route {
     # Time the same paths on the global-route estimates
-    require_file $::env(GRT_DB)
-    require_file $::env(RC_FILE)
-    read_design $::env(GRT_DB)
-    source $::env(RC_FILE)
     # The SPEF writer appends the corner to the file name only when there are several corners
     file delete $out_dir/global_route.spef $out_dir/global_route_slow.spef
-    estimate_parasitics -global_routing -spef_file $out_dir/global_route.spef
-    step_done "Estimating parasitics"
+    estimate_from_guides $::env(GRT_DB) -spef_file $out_dir/global_route.spef
     lassign [trace_again {launch data capture} 1] traced nets
     write_lines $out_dir/global_route_paths.txt $traced
     step_done "Tracing [llength $traced] paths"
@@ -531,7 +540,7 @@ switch -- $stage {
 
     # Read the endpoint slacks of both sides and the listed endpoints
     set sides [dict create]
-    foreach side {global_route routed} {
+    foreach side {global_route routing_guides routed} {
       set slacks [dict create]
       foreach line [require_lines $out_dir/${side}_endpoints.txt] {
         dict set slacks {*}$line
@@ -550,7 +559,7 @@ switch -- $stage {
     # Report the totals of each side
     say "Setup at SS"
     say [format "  %-14s %9s %10s %9s %9s" side endpoints "WNS ps" "TNS ps" failing]
-    foreach side {global_route routed} {
+    foreach side {global_route routing_guides routed} {
       set worst 1e9
       set total 0.0
       set failing 0
@@ -597,8 +606,11 @@ switch -- $stage {
     set routed_paths [require_lines $out_dir/routed_paths.txt]
     set grt_paths [require_lines $out_dir/global_route_paths.txt]
     set clock_paths [require_lines $out_dir/clock_route_paths.txt]
-    if {[llength $grt_paths] != [llength $routed_paths] || [llength $clock_paths] != [llength $routed_paths]} {
-      fail "[llength $routed_paths] routed paths, [llength $grt_paths] on the global routes, [llength $clock_paths] on the clock routes"
+    set guide_paths [require_lines $out_dir/routing_guides_paths.txt]
+    foreach paths [list $grt_paths $clock_paths $guide_paths] {
+      if {[llength $paths] != [llength $routed_paths]} {
+        fail "[llength $routed_paths] routed paths, but [llength $paths] timed again"
+      }
     }
     foreach side {routed global_route clock_route} {
       set nets [dict create]
@@ -703,10 +715,10 @@ switch -- $stage {
     set worst_drivers {}
     set cell_changes {}
     set index 0
-    foreach routed $routed_paths grt $grt_paths clock $clock_paths {
+    foreach routed $routed_paths grt $grt_paths clock $clock_paths guided $guide_paths {
       incr index
       set end [dict get $routed endpoint]
-      if {[dict get $grt endpoint] ne $end || [dict get $clock endpoint] ne $end} {
+      if {[dict get $grt endpoint] ne $end || [dict get $clock endpoint] ne $end || [dict get $guided endpoint] ne $end} {
         fail "the traced paths of $end are out of order"
       }
       set before [path_parts $grt]
@@ -719,8 +731,9 @@ switch -- $stage {
       set grt_endpoint [dict get $sides global_route $end]
       say [format "%2d %s" $index $end]
       say "   from [dict get $routed start]"
-      say [format "   slack %.1f routed, %.1f for this path on the global routes (%+.1f), endpoint %.1f there" \
-        [dict get $after slack] [dict get $before slack] [expr {[dict get $after slack] - [dict get $before slack]}] $grt_endpoint]
+      say [format "   slack %.1f routed, %.1f on the routing guides, %.1f on the global routes (%+.1f), endpoint %.1f there" \
+        [dict get $after slack] [dict get $guided slack] [dict get $before slack] \
+        [expr {[dict get $after slack] - [dict get $before slack]}] $grt_endpoint]
       say [format "   change: launch clock %+.1f, capture clock %+.1f, pessimism removal %+.1f, cells %+.1f, wires %+.1f, setup %+.1f" \
         {*}[lmap part $part_names { dict get $effects $part }]]
 
@@ -776,6 +789,10 @@ switch -- $stage {
     say "In common over the $count traced paths"
     say [format "  mean change: launch clock %+.1f, capture clock %+.1f, pessimism removal %+.1f, cells %+.1f, wires %+.1f, setup %+.1f" \
       {*}[lmap part $part_names { expr {[dict get $sums $part] / $count} }]]
+    set slack_means [lmap paths [list $grt_paths $guide_paths $routed_paths] {
+      lindex [statistics [lmap record $paths { dict get $record slack }]] 0
+    }]
+    say [format "  mean slack: %.1f on the global routes, %.1f on the routing guides, %.1f routed" {*}$slack_means]
 
     # Sum the paths by class and by the part that lost most
     set groups [dict create]
@@ -969,6 +986,6 @@ switch -- $stage {
     close $report
   }
   default {
-    fail "TRACE_STAGE must be global_route_slack, routed, global_route, clock_route or compare"
+    fail "TRACE_STAGE must be global_route_slack, routed, routing_guides, global_route, clock_route or compare"
   }
 }
