@@ -871,3 +871,25 @@ that decided something.
      - 
      - 
      - ``v1_guard.rst``
+   * - ``trace-01``
+     - ``rebuild-09``'s global-route, clock-trim and routed databases
+     - setup at SS traced from global to detailed routing (``make route-trace``): +0.12 ps on the first global route, -36.89 ps on the routing stage's own global route, -35.53 ps routed; 21 failing endpoints, all bank 3's write data, whose nets the second global route sent round bank 3's macro
+     - -35.5
+     - -0.20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_trace.rst``
+   * - ``trace-02``
+     - ``rebuild-08``'s global-route, clock-trim and routed databases
+     - the same trace: +0.12 ps, -24.05 ps on the routing stage's global route, -8.36 ps routed; 4 failing endpoints in bank 3's and bank 6's write data, by the same detours
+     - -8.4
+     - -0.02
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_trace.rst``
