@@ -209,6 +209,36 @@ check-vt-trim-test:
 	  grep -m1 "lost its wire" $(VT_TRIM_BAD_DIR)/logs/vt_trim.log; echo "PASS check-vt-trim-test: the Vt trim stopped on the open net"; \
 	else tail -3 $(VT_TRIM_BAD_DIR)/logs/vt_trim.log; echo "FAIL check-vt-trim-test: the Vt trim stopped for another reason"; exit 1; fi
 
+# Clock wires held from the trim: each clock net's shapes in the trim database against a later one
+CLOCK_FREEZE_DB ?= $(BUILD_DIR)/final.odb
+.PHONY: check-clock-freeze
+check-clock-freeze:
+	@mkdir -p $(LOGS)
+	@TRIM_DB=$(BUILD_DIR)/7_1_clock_route.odb CHECK_DB=$(CLOCK_FREEZE_DB) \
+	  $(OPENROAD) flow/compare_clock_wires.tcl > $(LOGS)/check_clock_freeze.log 2>&1; status=$$?; \
+	grep -E "^(Changed|Missing|Clock nets compared)" $(LOGS)/check_clock_freeze.log | head -12; \
+	if [ $$status -ne 0 ] || ! grep -q "^PASS" $(LOGS)/check_clock_freeze.log; then \
+	  tail -3 $(LOGS)/check_clock_freeze.log; echo "FAIL check-clock-freeze: $(CLOCK_FREEZE_DB)"; exit 1; fi; \
+	echo "PASS check-clock-freeze: $(CLOCK_FREEZE_DB)"
+
+# Bad input for the clock wire comparison: the trim database with one clock net's wire moved
+CLOCK_FREEZE_BAD_DIR := $(BUILD_DIR)/clock_freeze_bad
+.PHONY: check-clock-freeze-test
+check-clock-freeze-test:
+	@test -f $(BUILD_DIR)/7_1_clock_route.odb || { echo "FAIL check-clock-freeze-test: run make clock-trim first"; exit 1; }
+	@mkdir -p $(CLOCK_FREEZE_BAD_DIR)/logs
+	@TRIM_DB=$(BUILD_DIR)/7_1_clock_route.odb BAD_DB=$(CLOCK_FREEZE_BAD_DIR)/moved.odb \
+	  $(OPENROAD) tests/clock_freeze/shift_clock_wire.tcl > $(CLOCK_FREEZE_BAD_DIR)/logs/shift_clock_wire.log 2>&1 \
+	  || { tail -5 $(CLOCK_FREEZE_BAD_DIR)/logs/shift_clock_wire.log; echo "FAIL check-clock-freeze-test: no bad input"; exit 1; }
+	@tail -1 $(CLOCK_FREEZE_BAD_DIR)/logs/shift_clock_wire.log
+	@if $(MAKE) --no-print-directory check-clock-freeze CLOCK_FREEZE_DB=$(CLOCK_FREEZE_BAD_DIR)/moved.odb \
+	    LOGS=$(CLOCK_FREEZE_BAD_DIR)/logs > $(CLOCK_FREEZE_BAD_DIR)/logs/check.log 2>&1; then \
+	  cat $(CLOCK_FREEZE_BAD_DIR)/logs/check.log; echo "FAIL check-clock-freeze-test: the moved wire passed"; exit 1; fi
+	@if grep -q "changed: 1, missing: 0" $(CLOCK_FREEZE_BAD_DIR)/logs/check.log; then \
+	  grep -m1 "^Changed" $(CLOCK_FREEZE_BAD_DIR)/logs/check.log; grep -m1 "^Clock nets compared" $(CLOCK_FREEZE_BAD_DIR)/logs/check.log; \
+	  echo "PASS check-clock-freeze-test: the comparison failed on the moved wire"; \
+	else cat $(CLOCK_FREEZE_BAD_DIR)/logs/check.log; echo "FAIL check-clock-freeze-test: the comparison failed for another reason"; exit 1; fi
+
 # Final database and DEF
 $(STAMPS)/final.sum: $(BUILD_DIR)/7_3_vt_trim.odb FORCE
 	$(call checksum,,$(BUILD_DIR)/7_3_vt_trim.odb flow/setup.tcl flow/final.tcl)
