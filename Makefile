@@ -158,7 +158,7 @@ $(BUILD_DIR)/7_1_clock_wires.odb: $(STAMPS)/clock_route.sum
 
 # Trims of macro taps and port-register clock drivers on the routed clock wires
 $(STAMPS)/clock_trim.sum: $(BUILD_DIR)/7_1_clock_wires.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/7_1_clock_wires.odb $(BUILD_DIR)/7_1_clock_wires.spef $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/clock_trim.tcl)
+	$(call checksum,,$(BUILD_DIR)/7_1_clock_wires.odb $(BUILD_DIR)/7_1_clock_wires.spef $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/wires.tcl flow/held_route.tcl flow/clock_trim.tcl)
 
 $(BUILD_DIR)/7_1_clock_route.odb: $(STAMPS)/clock_trim.sum
 	@echo "Clock trims"
@@ -167,7 +167,7 @@ $(BUILD_DIR)/7_1_clock_route.odb: $(STAMPS)/clock_trim.sum
 
 # Detailed routing
 $(STAMPS)/route.sum: $(BUILD_DIR)/7_1_clock_route.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/7_1_clock_route.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/detail_route.tcl)
+	$(call checksum,,$(BUILD_DIR)/7_1_clock_route.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/wires.tcl flow/held_route.tcl flow/detail_route.tcl)
 
 $(BUILD_DIR)/7_route.odb: $(STAMPS)/route.sum
 	@echo "Detailed routing"
@@ -175,7 +175,7 @@ $(BUILD_DIR)/7_route.odb: $(STAMPS)/route.sum
 
 # Timing ECO on the routed database
 $(STAMPS)/eco.sum: $(BUILD_DIR)/7_route.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/eco.tcl)
+	$(call checksum,,$(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/wires.tcl flow/held_route.tcl flow/eco.tcl)
 
 $(BUILD_DIR)/7_2_eco.odb: $(STAMPS)/eco.sum
 	@echo "Timing ECO"

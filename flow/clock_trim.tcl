@@ -1,5 +1,6 @@
 # Clock trims on the routed clock wires
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/wires.tcl
 read_db $build_dir/7_1_clock_wires.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -258,17 +259,53 @@ foreach inst [$block getInsts] {
 filler_placement -prefix FILLER_ $filler_cells
 check_placement -verbose
 
-# Strip the wires of the nets on trimmed cells, which signal routing connects anew
-set stripped 0
+# Strip the wires of the clock nets on trimmed cells
+# A net that the tap trim inserts is a clock net too and is typed so. The clock gates' enables
+# are signal nets and stay unrouted.
+set stripped {}
+set reroute {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0 && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr stripped
+    if {$net eq "NULL" || [lsearch {POWER GROUND} [$net getSigType]] >= 0
+        || [[$iterm getMTerm] getName] in {ENA SE} || $net in $reroute} {
+      continue
     }
+    $net setSigType CLOCK
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend stripped $net
+    }
+    lappend reroute $net
   }
 }
-puts "Trimmed cells: [llength $changed], clock wires stripped: $stripped"
+puts "Trimmed cells: [llength $changed], clock wires stripped: [llength $stripped], clock nets to route: [llength $reroute]"
 global_connect
+
+# Route those clock nets again, with every other clock net held
+# Signal nets stay unrouted until the routing stage, so global routing keeps the guides of these
+# nets alone and the detailed router routes nothing else.
+if {[llength $reroute] > 0} {
+  global_route -congestion_iterations 50
+  foreach net [$block getNets] {
+    if {$net ni $reroute} {
+      $net clearGuides
+    }
+  }
+  set routing [route_held clock_trim]
+  puts "Clock routing of the stripped nets: [dict get $routing changed_nets] nets routed,\
+    [dict get $routing violations_routed] router violations"
+  step_done "Stripped clock nets"
+}
+
+# Check that every clock net is routed
+set open {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open] > 0} {
+  error "[llength $open] clock nets have no wire: [lrange $open 0 9]"
+}
 write_db $build_dir/7_1_clock_route.odb

@@ -1,5 +1,6 @@
 # Detailed routing
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/wires.tcl
 read_db $build_dir/7_1_clock_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -7,17 +8,8 @@ read_sdc $::env(SDC_FILE)
 source [file dirname [info script]]/wire_rc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Record the routed clock wires
-proc wire_length {net} {
-  set wire [$net getWire]
-  return [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
-}
-set clock_lengths [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    dict set clock_lengths [$net getName] [wire_length $net]
-  }
-}
+# Record the shapes of the routed clock wires
+set clock_shapes [clock_wire_shapes $block]
 
 # Route the signal nets globally again, with the layer adjustments of global routing
 set_global_routing_layer_adjustment M2 0.5
@@ -26,27 +18,14 @@ set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_route_congestion.rpt
 step_done "Global routing"
 
-# Route in detail
-detailed_route -output_drc $report_dir/7_route_drc.rpt \
-  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+# Route the signal nets in detail with the clock nets held
+set routing [route_held route]
+puts "Router violations: [dict get $routing violations_routed], left after repair: [dict get $routing violations_left],\
+  nets routed again: [dict get $routing repair_nets]"
 step_done "Detailed routing"
 
-# Route again the signal nets that the router's remaining violations name, up to two rounds
-proc route_again {report} {
-  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-}
-lassign [repair_route_violations $report_dir/7_route_drc.rpt route_again 2] violations_routed violations_left repair_nets
-puts "Router violations: $violations_routed, left after repair: $violations_left, nets routed again: $repair_nets"
-step_done "Route repair"
-
-# Count the clock nets whose wires the signal routing changed
-set changed 0
-dict for {name length} $clock_lengths {
-  if {[wire_length [$block findNet $name]] != $length} {
-    incr changed
-  }
-}
-puts "Clock nets with changed wires: $changed of [dict size $clock_lengths]"
+# Check that the clock nets kept their shapes
+check_clock_wires $block $clock_shapes "signal routing"
 
 # Check antennas and opens
 check_antennas -report_file $report_dir/7_route_antennas.txt

@@ -1,5 +1,6 @@
 # Timing ECO on the routed database
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/wires.tcl
 read_db $build_dir/7_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -182,63 +183,21 @@ step_done "Incremental global routing"
 filler_placement -prefix FILLER_ $filler_cells
 check_placement -verbose
 global_connect
-# Route, and free a pin that the router finds no access to
-# The router stops with DRT-1231 where the kept wires of neighbouring nets cover a new or moved
-# pin. The signal nets of the cells within 1.5 um of such a pin, its own among them, are then
-# stripped too, and routing starts again, up to five times. Clock nets keep their wires.
-set neighbour_nets 0
-proc eco_route {report} {
-  global block neighbour_nets
-  for {set attempt 0} {1} {incr attempt} {
-    set log_size [file size $::env(ECO_LOG)]
-    if {![catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
-      break
-    }
-    set handle [open $::env(ECO_LOG)]
-    seek $handle $log_size
-    set text [read $handle]
-    close $handle
-    if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-      error "detailed routing stopped: $message"
-    }
-    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "detailed routing stopped on $pin_name, which is not in the database"
-    }
-    set box [[$inst findITerm $mterm_name] getBBox]
-    set reach [ord::microns_to_dbu 1.5]
-    set freed {}
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
-          || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [lsearch {POWER GROUND} [$net getSigType]] >= 0 || [$net getWire] eq "NULL"} {
-          continue
-        }
-        if {[$net getSigType] eq "CLOCK"} {
-          continue
-        }
-        dict set freed [$net getName] $net
-      }
-    }
-    foreach net [dict values $freed] {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr neighbour_nets [dict size $freed]
-    puts "No access to $pin_name: stripped [dict size $freed] nets of the cells beside it"
-  }
-}
-eco_route $report_dir/7_2_eco_drc.rpt
+
+# Route the touched nets with the clock nets held
+set clock_shapes [clock_wire_shapes $block]
+set routing [route_held eco]
+set neighbour_nets [dict get $routing neighbour_nets]
+set violations_routed [dict get $routing violations_routed]
+set violations_left [dict get $routing violations_left]
+set repair_nets [dict get $routing repair_nets]
 puts "Neighbouring nets stripped for pin access: $neighbour_nets"
+puts "Router violations: $violations_routed, left after repair: $violations_left, nets routed again: $repair_nets"
 step_done "Detailed routing"
-# Route again the signal nets that the router's remaining violations name, up to two rounds
-lassign [repair_route_violations $report_dir/7_2_eco_drc.rpt eco_route 2] violations_routed violations_left repair_nets
-step_done "Route repair"
+
+# Check that the clock nets kept their shapes
+check_clock_wires $block $clock_shapes "the ECO's routing"
+
 if {![design_is_routed]} {
   error "the design has unrouted nets"
 }
