@@ -871,3 +871,25 @@ that decided something.
      - 
      - 
      - ``v1_guard.rst``
+   * - ``freeze-01``
+     - ``rebuild-09``'s clock wires
+     - trim and signal routing with the clock nets held: trim clean, router at 39 violations after iteration 5, killed for memory (34.4 GB) in iteration 6
+     - 
+     - 
+     - 
+     - 
+     - 39
+     - 
+     - 
+     - ``clock_freeze.rst``
+   * - ``freeze-02``
+     - ``rebuild-09``'s routed database
+     - ECO with the clock nets held: 111 nets to route, 2,161 violations at 80% of the first iteration, stopped from outside
+     - -35.5 before the ECO
+     - -0.200 before the ECO
+     - -5.4 before the ECO
+     - 
+     - 
+     - 
+     - 
+     - ``clock_freeze.rst``

@@ -1,0 +1,176 @@
+Clock wires held from the trim (freeze-01, freeze-02)
+=====================================================
+
+Release 1.3 keeps the clock wires of the trim stage to the final database.
+The trim stage routes again the clock nets of the cells that it trims and
+fails if any clock net is open in ``7_1_clock_route.odb``. Signal routing
+and the post-route ECO's routing then run in a second OpenROAD session
+(``flow/held_route.tcl``). The stage writes its database as DEF and its
+global routing guides. The second session reads the kit's LEFs and that DEF,
+adds the V1 corner obstructions (``guard_v1_corners 27``), which neither
+the DEF nor the kit's LEF carries, reads the guides, turns every routed
+clock net into a special net whose special wires are its segments, patches
+and vias, and routes in detail with the stage's settings and repairs. The
+stage then reads that session's database beside its own and copies the
+wire of each net whose shapes changed, by layer and via name.
+
+The stage's own database is never replaced by one read from DEF. The DEF of
+``freeze-01`` writes the 1,848 FIRM slice registers as FIXED, and a DEF has
+no dont_touch flag and no master obstruction, so a DEF read back would lose
+what release 1.3's spare cells and later stages need.
+
+Clock wire comparison
+---------------------
+
+``make check-clock-freeze`` compares the shapes of every clock net (the
+layer and rectangle of each segment and patch, each via and its origin)
+between ``7_1_clock_route.odb`` and another database (``CLOCK_FREEZE_DB``,
+by default ``final.odb``). It fails when a clock net changed or is missing.
+On ``rebuild-09`` it fails as it should:
+
+.. code-block:: text
+
+   Changed: columns.integrator.setup_clock_clone6, 14 of its 77 shapes gone, 22 new
+   Changed: core_branch_80_net, 19 of its 70 shapes gone, 12 new
+   Clock nets compared: 2326, changed: 48, missing: 0
+   FAIL clock wires differ from the trim database
+
+The routing stage's log of ``rebuild-09`` says "Clock nets with changed
+wires: 2326 of 2326", but that count compared the strings that the Tcl
+binding returns for ``dbWire getLength`` (a pointer such as
+``_80c8484b0d560000_p_uint64_t``), so it counted every net. By shapes,
+signal routing changed 46 clock nets and the ECO two more.
+
+``make check-clock-freeze-test`` writes the trim database with the wire of
+``cfg_clk`` moved one M2 pitch (36 database units) east, which keeps its
+length, and runs the comparison on it: "Clock nets compared: 2326, changed:
+1, missing: 0", and the test passes because the comparison failed.
+
+freeze-01: signal routing with the clock nets held
+--------------------------------------------------
+
+``freeze-01`` ran the trim and routing stages on copies of ``rebuild-09``'s
+``7_1_clock_wires.odb`` and ``.spef`` at 6 threads. The trim changed no
+cell, as in ``rebuild-09``, and wrote ``7_1_clock_route.odb`` with no open
+clock net in 70 s. The routing session held 2,326 clock nets, but the router
+did not converge and was killed by the kernel for memory (34.4 GB, with
+other jobs on the machine) in its first stubborn-tile iteration, 51 minutes
+in:
+
+.. code-block:: text
+
+   Clock nets held as special nets: 2326
+   [INFO DRT-0199]   Number of violations = 39.
+   [INFO DRT-0195] Start 6th stubborn tiles iteration.
+   Out of memory: Killed process 8804 (openroad.bin) total-vm:35040820kB, anon-rss:34433848kB
+   Error: detail_route.tcl, 27 routing with held clock nets failed: child killed: kill signal
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - ``rebuild-09`` violations
+     - ``freeze-01`` violations
+   * - 0
+     - 21,821
+     - 19,856
+   * - 1
+     - 1,531
+     - 2,440
+   * - 2
+     - 714
+     - 1,402
+   * - 3
+     - 17
+     - 69
+   * - 4
+     - 10
+     - 39
+   * - 5
+     - 9
+     - 39
+   * - stubborn tiles
+     - 0 (7th iteration)
+     - killed in the 6th
+
+Of the 39 violations after the 5th iteration, 32 are M2 shorts between a
+signal net and a held clock net, and every one of them lies within 0.1 um
+of a pin of that signal net: 16 B pins of XOR2x2, the D and SI pins of
+three SDFHx2 registers, and outputs of buffers and NAND2x1 cells. The clock
+routing stage puts clock M2 over the only access of those pins, and in
+``rebuild-09`` the router moved those clock wires instead (46 changed nets).
+Holding the clock nets therefore needs the clock routing stage to leave the
+signal pins' access free. That fix and its run are not done.
+
+freeze-02: the ECO with the clock nets held
+-------------------------------------------
+
+``freeze-02`` ran ``flow/eco.tcl`` at 6 threads on a copy of
+``rebuild-09``'s ``7_route.odb`` and ``.spef``. Up to the routing it
+repeated ``rebuild-09``: routed SS setup WNS -35.5 ps and FF hold WNS -5.4 ps
+before the ECO, 31 Vt swaps kept on their wires, 111 nets to route again
+and no clock net among them. The routing session held 2,325 clock nets (one
+clock net of that database has no wire). Its first iteration had 2,161
+violations at 80% (``rebuild-09``: 706 after the whole iteration) when the
+session was ended by a termination signal from outside the run, 21.8
+minutes into the stage:
+
+.. code-block:: text
+
+   Clock nets held as special nets: 2325
+       Completing 80% with 2161 violations.
+   Error: eco.tcl, 189 routing with held clock nets failed: child killed: software termination signal
+
+The machine then had less than 25 GB free, so the ECO was not started again.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rebuild-09`` (14 threads)
+     - ``freeze-01``, ``freeze-02`` (6 threads)
+   * - Clock nets changed from the trim, by shape
+     - 46 after signal routing, 48 in ``7_2_eco.odb`` and ``final.odb``
+     - not measured, no stage finished
+   * - Router violations, signal routing
+     - 0
+     - 39 after iteration 5, killed in iteration 6
+   * - Router violations, ECO
+     - 0
+     - 2,161 at 80% of iteration 0, stopped
+   * - SS setup WNS and FF hold WNS after the ECO
+     - +5.8 ps and +5.2 ps
+     - not reached
+   * - Trim stage
+     - 67 s of trims, no cell changed
+     - 70 s, no cell changed, no open clock net
+   * - Signal routing stage
+     - 27 min, 23.5 GB
+     - stopped after 51 min at 34.4 GB
+   * - ECO stage
+     - 20 min, 25.7 GB
+     - stopped after 21.8 min at 20.7 GB
+
+Copy of routed wires
+--------------------
+
+The second half of the method was run alone, without routing: the wires of
+``rebuild-09``'s ``7_route.odb`` were copied by the stages' copy procedure
+onto the signal nets of its ``7_1_clock_route.odb``, the way a stage takes
+them from the routing session. 150,552 nets were copied in 83 s, every
+signal net then had the shapes of the source, ``design_is_routed`` held,
+and extraction and timing on the copied wires gave SS setup WNS -35.5 ps and
+FF hold WNS -5.4 ps, the figures of ``rebuild-09``'s own routed database
+(6 min 21 s, 6.6 GB).
+
+Not checked
+-----------
+
+No database of the held flow exists beyond ``7_1_clock_route.odb``, so the
+routing stage's and the ECO's clock checks, their written databases and the
+routed setup and hold after the ECO are not checked on a finished run. The
+trim's own routing of trimmed clock nets did not run, because
+``rebuild-09``'s trim changes no cell.
