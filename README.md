@@ -90,7 +90,7 @@ Every target above is met. Nothing stands in `tb/pending` beyond the lock's
 row `*`. CI ended `ci: 10 passed, 0 failed` at `5fa4e8a` in a fresh clone with an
 empty `HOME` (713 s). These weaknesses are known:
 
-- Clock nets are routed first, and the taps and port-register drivers are trimmed on those routes, but they are not frozen: signal routing changed the wires of all 2,326 clock nets in `rebuild-09`. The closing guide's method (held nets made special in a DEF session, the changed nets spliced back) is untried. The final taps (18.3 to 34.7 ps) stay inside 10 to 40 ps.
+- Clock nets are routed first, and the taps and port-register drivers are trimmed on those routes, but they are not frozen: by shape, signal routing changed the wires of 46 of the 2,326 clock nets in `rebuild-09` and the ECO two more (the routing log's count of 2,326 compared pointers, not lengths). The closing guide's method (held nets made special in a DEF session, the changed nets copied back) was tried in `freeze-01`, where the router was left with 32 shorts at signal pins under held clock wires. The final taps (18.3 to 34.7 ps) stay inside 10 to 40 ps.
 - Sign-off's drc samples windows of the die. The V1.S.2 repair (V1 obstructions in the cell masters at the clock routing stage) was also checked on the whole of `rebuild-09`'s GDS by a diagnostic run of the deck's V1 rules alone (`v1-diag-02`: no V1.S.2 marker); the deck's other rules were not run on the whole die.
 - Routed setup in `rebuild-09` started at -35.5 ps against -8.4 ps in `rebuild-08`, with different routes from clock routing on; the paths that lost the time were not traced, and the ECO closed them.
 - The ECO wrote the same database twice at 14 threads on `rebuild-08`'s routed database (`eco-12`); the test was not repeated on `rebuild-09`'s, nor at another thread count.
