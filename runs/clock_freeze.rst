@@ -96,7 +96,8 @@ in:
 Of the 39 violations after the 5th iteration, 32 are M2 shorts between a
 signal net and a held clock net, and every one of them lies within 0.1 um
 of a pin of that signal net: 16 B pins of XOR2x2, the D and SI pins of
-three SDFHx2 registers, and outputs of buffers and NAND2x1 cells. The clock
+three SDFHx2 registers, and ten others (buffer, NAND2x1 and XOR2x2 outputs
+and one AO21x1 input). The clock
 routing stage puts clock M2 over the only access of those pins, and in
 ``rebuild-09`` the router moved those clock wires instead (46 changed nets).
 Holding the clock nets therefore needs the clock routing stage to leave the
@@ -166,11 +167,22 @@ and extraction and timing on the copied wires gave SS setup WNS -35.5 ps and
 FF hold WNS -5.4 ps, the figures of ``rebuild-09``'s own routed database
 (6 min 21 s, 6.6 GB).
 
+Trim routing
+------------
+
+Because ``rebuild-09``'s trim changes no cell, the trim's routing was run
+alone on ``freeze-01``'s ``7_1_clock_route.odb``: the tap buffers of banks 6
+and 7 were swapped from BUFx12f L to R as a trim would change them, and a
+copy of the stage's strip and open check ran around its routing procedure. The four clock nets of the
+two buffers were stripped and routed again among 2,322 held clock nets with
+0 violations in the first iteration, no clock net was left open and no
+signal net got a wire. The two tap nets took new shapes, the two leaf nets
+that feed the buffers got their old shapes back, and the other 2,322 clock
+nets kept theirs (12 min 34 s, 3.5 GB).
+
 Not checked
 -----------
 
 No database of the held flow exists beyond ``7_1_clock_route.odb``, so the
 routing stage's and the ECO's clock checks, their written databases and the
-routed setup and hold after the ECO are not checked on a finished run. The
-trim's own routing of trimmed clock nets did not run, because
-``rebuild-09``'s trim changes no cell.
+routed setup and hold after the ECO are not checked on a finished run.
