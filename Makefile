@@ -8,7 +8,9 @@ SDC_FILE ?= constraints/$(DESIGN).flow.sdc
 SDC_SOURCES := $(wildcard constraints/$(DESIGN).*.sdc)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-export DESIGN BUILD_DIR THREADS SDC_FILE RTL_FILES
+# HOLD_CLOCK_NETS=1 routes signal nets with the clock nets held (runs/clock_freeze.rst)
+HOLD_CLOCK_NETS ?= 0
+export DESIGN BUILD_DIR THREADS SDC_FILE RTL_FILES HOLD_CLOCK_NETS
 export FOOTPRINT_COLUMNS := $(F)
 
 SHELL := /bin/bash
@@ -158,7 +160,7 @@ $(BUILD_DIR)/7_1_clock_wires.odb: $(STAMPS)/clock_route.sum
 
 # Trims of macro taps and port-register clock drivers on the routed clock wires
 $(STAMPS)/clock_trim.sum: $(BUILD_DIR)/7_1_clock_wires.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/7_1_clock_wires.odb $(BUILD_DIR)/7_1_clock_wires.spef $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/clock_trim.tcl)
+	$(call checksum,,$(BUILD_DIR)/7_1_clock_wires.odb $(BUILD_DIR)/7_1_clock_wires.spef $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/wires.tcl flow/held_route.tcl flow/clock_trim.tcl)
 
 $(BUILD_DIR)/7_1_clock_route.odb: $(STAMPS)/clock_trim.sum
 	@echo "Clock trims"
@@ -167,7 +169,7 @@ $(BUILD_DIR)/7_1_clock_route.odb: $(STAMPS)/clock_trim.sum
 
 # Detailed routing
 $(STAMPS)/route.sum: $(BUILD_DIR)/7_1_clock_route.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/7_1_clock_route.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/detail_route.tcl)
+	$(call checksum,HOLD_CLOCK_NETS=$(HOLD_CLOCK_NETS),$(BUILD_DIR)/7_1_clock_route.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/wires.tcl flow/held_route.tcl flow/detail_route.tcl)
 
 $(BUILD_DIR)/7_route.odb: $(STAMPS)/route.sum
 	@echo "Detailed routing"
@@ -175,7 +177,7 @@ $(BUILD_DIR)/7_route.odb: $(STAMPS)/route.sum
 
 # Timing ECO on the routed database
 $(STAMPS)/eco.sum: $(BUILD_DIR)/7_route.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/eco.tcl)
+	$(call checksum,HOLD_CLOCK_NETS=$(HOLD_CLOCK_NETS),$(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/wires.tcl flow/held_route.tcl flow/eco.tcl)
 
 $(BUILD_DIR)/7_2_eco.odb: $(STAMPS)/eco.sum
 	@echo "Timing ECO"
@@ -208,6 +210,36 @@ check-vt-trim-test:
 	@if grep -q "lost its wire" $(VT_TRIM_BAD_DIR)/logs/vt_trim.log; then \
 	  grep -m1 "lost its wire" $(VT_TRIM_BAD_DIR)/logs/vt_trim.log; echo "PASS check-vt-trim-test: the Vt trim stopped on the open net"; \
 	else tail -3 $(VT_TRIM_BAD_DIR)/logs/vt_trim.log; echo "FAIL check-vt-trim-test: the Vt trim stopped for another reason"; exit 1; fi
+
+# Clock wires held from the trim: each clock net's shapes in the trim database against a later one
+CLOCK_FREEZE_DB ?= $(BUILD_DIR)/final.odb
+.PHONY: check-clock-freeze
+check-clock-freeze:
+	@mkdir -p $(LOGS)
+	@TRIM_DB=$(BUILD_DIR)/7_1_clock_route.odb CHECK_DB=$(CLOCK_FREEZE_DB) \
+	  $(OPENROAD) flow/compare_clock_wires.tcl > $(LOGS)/check_clock_freeze.log 2>&1; status=$$?; \
+	grep -E "^(Changed|Missing|Clock nets compared)" $(LOGS)/check_clock_freeze.log | head -12; \
+	if [ $$status -ne 0 ] || ! grep -q "^PASS" $(LOGS)/check_clock_freeze.log; then \
+	  tail -3 $(LOGS)/check_clock_freeze.log; echo "FAIL check-clock-freeze: $(CLOCK_FREEZE_DB)"; exit 1; fi; \
+	echo "PASS check-clock-freeze: $(CLOCK_FREEZE_DB)"
+
+# Bad input for the clock wire comparison: the trim database with one clock net's wire moved
+CLOCK_FREEZE_BAD_DIR := $(BUILD_DIR)/clock_freeze_bad
+.PHONY: check-clock-freeze-test
+check-clock-freeze-test:
+	@test -f $(BUILD_DIR)/7_1_clock_route.odb || { echo "FAIL check-clock-freeze-test: run make clock-trim first"; exit 1; }
+	@mkdir -p $(CLOCK_FREEZE_BAD_DIR)/logs
+	@TRIM_DB=$(BUILD_DIR)/7_1_clock_route.odb BAD_DB=$(CLOCK_FREEZE_BAD_DIR)/moved.odb \
+	  $(OPENROAD) tests/clock_freeze/shift_clock_wire.tcl > $(CLOCK_FREEZE_BAD_DIR)/logs/shift_clock_wire.log 2>&1 \
+	  || { tail -5 $(CLOCK_FREEZE_BAD_DIR)/logs/shift_clock_wire.log; echo "FAIL check-clock-freeze-test: no bad input"; exit 1; }
+	@tail -1 $(CLOCK_FREEZE_BAD_DIR)/logs/shift_clock_wire.log
+	@if $(MAKE) --no-print-directory check-clock-freeze CLOCK_FREEZE_DB=$(CLOCK_FREEZE_BAD_DIR)/moved.odb \
+	    LOGS=$(CLOCK_FREEZE_BAD_DIR)/logs > $(CLOCK_FREEZE_BAD_DIR)/logs/check.log 2>&1; then \
+	  cat $(CLOCK_FREEZE_BAD_DIR)/logs/check.log; echo "FAIL check-clock-freeze-test: the moved wire passed"; exit 1; fi
+	@if grep -q "changed: 1, missing: 0" $(CLOCK_FREEZE_BAD_DIR)/logs/check.log; then \
+	  grep -m1 "^Changed" $(CLOCK_FREEZE_BAD_DIR)/logs/check.log; grep -m1 "^Clock nets compared" $(CLOCK_FREEZE_BAD_DIR)/logs/check.log; \
+	  echo "PASS check-clock-freeze-test: the comparison failed on the moved wire"; \
+	else cat $(CLOCK_FREEZE_BAD_DIR)/logs/check.log; echo "FAIL check-clock-freeze-test: the comparison failed for another reason"; exit 1; fi
 
 # Final database and DEF
 $(STAMPS)/final.sum: $(BUILD_DIR)/7_3_vt_trim.odb FORCE
