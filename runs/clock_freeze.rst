@@ -113,8 +113,8 @@ before the ECO, 31 Vt swaps kept on their wires, 111 nets to route again
 and no clock net among them. The routing session held 2,325 clock nets (one
 clock net of that database has no wire). Its first iteration had 2,161
 violations at 80% (``rebuild-09``: 706 after the whole iteration) when the
-session was ended by a termination signal from outside the run, 21.8
-minutes into the stage:
+session was stopped for memory, 21.8 minutes into the stage, since the
+machine had 3 GB left beside another detailed routing run:
 
 .. code-block:: text
 
@@ -122,7 +122,7 @@ minutes into the stage:
        Completing 80% with 2161 violations.
    Error: eco.tcl, 189 routing with held clock nets failed: child killed: software termination signal
 
-The machine then had less than 25 GB free, so the ECO was not started again.
+The ECO was not started again.
 
 Figures
 -------
@@ -186,3 +186,16 @@ Not checked
 No database of the held flow exists beyond ``7_1_clock_route.odb``, so the
 routing stage's and the ECO's clock checks, their written databases and the
 routed setup and hold after the ECO are not checked on a finished run.
+
+Routing as built
+----------------
+
+Since neither run converged, the routing stage and the ECO route every net
+in their own session by default, as in release 1.2, and print the count of
+clock nets whose shapes changed from the trim database ("Clock nets with
+changed wires after signal routing"). ``HOLD_CLOCK_NETS=1`` selects the held
+method above, and the stage then fails on any changed clock net. The trim
+stage's routing of stripped clock nets and its open-net check stay in the
+flow. The next attempt must change the clock routing stage so that clock M2
+leaves the signal pins' access free, and is judged at the signal routing
+stage first.
