@@ -653,7 +653,7 @@ scan-shift:
 # Every check runs and prints a PASS or FAIL line, and the target fails at the end if any failed.
 # A missing check target fails, and only the verdict SIGNOFF PASS passes. The checks take the
 # final database and the views as built (-o), so that none of them starts a stage again.
-SIGNOFF_CHECKS := four-state check-slvt scan-shift check-floorplan check-slices check-feeds check-clocks
+SIGNOFF_CHECKS := four-state check-slvt scan-shift check-floorplan check-slices check-feeds check-clocks check-clock-freeze
 
 .PHONY: signoff
 signoff: final views
