@@ -450,3 +450,78 @@ findings (H1 to H4), and each changed the plan.
      - Integration notes, section Release 1.2, with ``dev-12``'s routed
        figures; ``make check-views`` on ``rebuild-08``'s views: LEF pins
        equal release 1.1's list, models within 0.9 ps of the block.
+
+Change review: spare cells and clock freeze
+-------------------------------------------
+
+Release 1.3 adds spare cells for metal-only changes and holds the clock
+nets' wires from the trim stage on (Erding-SFP architecture, section
+Release 1.3: spare cells for metal-only changes). The plan was read against
+the requirements, the flow scripts, the run records of release 1.2 and the
+sign-off command's help, which gave four findings (S1 to S4), and each
+changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 13 26 7 26 23
+
+   * - Item
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Dont-touch spare flops stop the chains and the tree
+     - The chain stitching connects every scan flop's SI pin and the tree
+       moves every ungated register's clock pin to a leaf, and OpenROAD
+       refuses both on a dont-touch instance. Unstitched spare flops fail
+       the floorplan and scan check and the scan reorder.
+     - high
+     - The groups are created after global placement and before the chains
+       are stitched. Spare gates and ties are dont-touch, spare flops are
+       fixed but not, and every later stage records the spares and stops
+       if one changed, with the flops held dont-touch around size-only
+       repairs.
+     - ``dev-13``: 1,024 spares created after global placement and stitched,
+       placement to the Vt trim each found them unchanged; CI at
+       ``116af37``: the floorplan and scan check and the scan shift
+       simulation through the lengthened chains passed.
+   * - S2
+     - Clock nets held in signal routing only
+     - The trim stage strips the wires of the nets on trimmed cells, the
+       ECO's routing moves clock trunks whatever their wire type, a count
+       by length misses moved wires, and a DEF session lacks the V1 corner
+       obstructions of the database.
+     - high
+     - Every net that the trim strips is routed again in the trim stage,
+       signal routing and the ECO route with the clock nets held as
+       special nets in a DEF session that adds the V1 obstructions, and a
+       script compares each clock net's shapes between the trim database
+       and the final one.
+     - ``freeze-01``, ``freeze-02``: held routing did not converge (32 M2
+       shorts at signal pins under clock wires); ``make check-clock-freeze``
+       on ``dev-13``: 45 of 2,388 clock nets changed. Open, listed in
+       ``tb/pending``.
+   * - S3
+     - A spare flop at a chain end breaks the port skew
+     - The first and last flop of a chain are port registers, held within
+       46.9 ps of the core_clk mean, and an ungated spare flop can arrive
+       up to 60 ps early.
+     - medium
+     - No spare flop is first or last on a chain, in the stitching and in
+       the scan reorder, and the floorplan and scan check holds it.
+     - ``dev-13``: no spare flop at a chain end; ``make
+       check-floorplan-test``: a spare flop stitched last fails the check
+       (CI at ``116af37``); ``signoff-22``: clock check passed, port
+       registers within 34.5 ps of the mean.
+   * - S4
+     - Slice regions undefined
+     - If the whole channel between a bank's macros is kept out, four grid
+       points of the south row move and the channel floor lies 34.4 um
+       from the nearest group, over the 30 um reach.
+     - medium
+     - The keep-out is the slices' flop columns as the slice script places
+       them, found from the fixed flops beside each macro.
+     - ``dev-13``: slice flop columns 5.89 um wide found by query, worst
+       reach 24.19 um on the final database (``make spares``).

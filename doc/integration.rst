@@ -335,6 +335,60 @@ balanced to release 1.1 would see release 1.2's gated registers about 60 ps
 earlier at SS and 16 ps earlier at FF, which eats into the hold margin at the
 block's outputs.
 
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function, outline, pins and their order,
+slices, supply grid, constraints and chain regions, and its LEF equals
+release 1.1's (``make check-views``). It adds 64 groups of spare cells in
+the base layers, so that a later functional fix can be made in the metal
+and via layers alone.
+
+Each group holds 16 RVT cells: two INVx1, one INVx3, two NAND2x1, two
+NOR2x1, one each of AOI22x1, OAI22x1, AO22x1, XOR2x1 and XNOR2x1, two SDFHx1
+scan flops, and one TIELO and one TIEHI. The groups stand on a grid of 16
+columns by 4 rows over the core, each on the two free rows nearest its grid
+point outside the macros, their halos, the slices' flop columns and the
+pin-access strips, so that every row site lies within 30 um of a group's
+centre. Cells are named ``spare_<column>_<row>_<kind><index>``, with column
+0 at the west edge and row 0 at the south edge, and kinds ``inv``, ``drv``
+(INVx3), ``nand``, ``nor``, ``aoi``, ``oai``, ``mux`` (AO22x1), ``xor``,
+``xnor``, ``flop``, ``tielo`` and ``tiehi``. ``make spares`` lists them by
+kind and group from a database.
+
+Every gate input is tied to its group's TIELO (17 loads) or TIEHI (12
+loads), so every gate output sits at a fixed level and is left open. The
+spare flops take D from the TIELO and SE from ``scan_en``, sit on the scan
+chain of their region, never first or last, and are clocked by the nearest
+ungated ``core_clk`` leaf buffer. A spare flop that a change uses therefore
+needs no clock or scan change.
+
+The spare cells take 134.37 um2, 0.67% of the standard cell area, and
+every row site lies within 24.19 um of a group's centre, with 12 to 17
+loads on each tie cell (``make spares`` on the development build
+``dev-13``; release 1.3 is not yet built clean).
+The spare cells draw 0.133 mW at SS on the workload, out of 101.02 mW
+(``signoff-22`` on ``dev-13``), nearly all of it in the flops' clock pins.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change after tape-out keeps the base layers: the same cells, of the same
+masters, in the same places and orientations, fill and taps included. Only
+the signal routing may change, which the flow keeps on M2 to M7 with the
+vias V1 to V6. To use a spare gate,
+take its inputs off the tie net and route them to the new drivers, and route
+its output to the new loads. To use a spare flop, take D off the TIELO and
+route its QN to the new loads; its clock, SE and chain connections stay. An
+unused input of a used gate stays on its tie.
+
+A change is made on release 1.3's final database as a script, and judged
+by the sign-off command with a ``[frozen]`` table whose start is that
+database and which keeps ``base_layers``, ``pins``, ``pin_order`` and
+``outline``, with the same limits as the release. The netlist is then
+compared with the changed RTL (``equiv`` with the new synthesis, and
+``rtl``), and the scan shift simulation runs through the chains again.
+
 Basis of the figures
 --------------------
 

@@ -915,3 +915,25 @@ that decided something.
      - 
      - 
      - ``clock_freeze.rst``
+   * - ``dev-13``
+     - release 1.3 flow with spare cells, ``db3c48c`` to clock routing, ``b177f7b`` from the trim on, routed as release 1.2
+     - ``make signoff`` at 8 threads: 1,024 spare cells unchanged through every stage; routed -26.4 ps, ECO 133 nets, 0 router violations; 45 of 2,388 clock nets changed shape after the trim; 2,898 hold cells
+     - +8.4
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 153,359
+     - 63.0%
+     - ``spares.rst``
+   * - ``signoff-22``
+     - ``dev-13``'s final database
+     - SIGNOFF PASS, 29 passed (not recorded, 2 jobs); the seven project checks passed when run afterwards
+     - +8.3
+     - 0
+     - +5.31
+     - 
+     - 0
+     - 153,359
+     - 63.0%
+     - ``spares.rst``

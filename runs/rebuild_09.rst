@@ -62,9 +62,10 @@ setup and FF for hold, on the flow's own estimates:
        ps floor round taken back whole; clock spread 96.6 ps
 
 Routed setup started 27 ps worse than in ``rebuild-08`` (-35.5 against -8.4
-ps). The routes differ from clock routing on, and which paths lost the
-time was not traced; the ECO closed it with 111 nets routed again, as
-many as in ``rebuild-08``.
+ps). The ECO closed it with 111 nets routed again, as many as in
+``rebuild-08``. ``trace-01`` later found the loss in bank 3's write-data
+paths, whose nets the routing stage's second global route sent round the
+macro (record Setup lost between global and detailed routing).
 
 Sign-off (signoff-20)
 ---------------------

@@ -26,7 +26,7 @@ earlier release, check out its commit into an empty folder and run its make
 target there.
 
 | Release | Commit | Build | Sign-off runs | Final DEF (SHA-256) |
-|---|---|---|---|---|
+|---|---|---|---|---|---|
 | 1.0 | `faf37a4` | `make signoff` | `signoff-09` (`--record`), `signoff-10` (`--release`) | `cf1defff768617a03e405b44e04d0c4e6b442a0debb583db4bd8531bc57806a9` |
 | 1.1, saturation status ECO | `79151c9` | `make signoff` (release 1.0, then the ECO from it) | `signoff-14` (`--record`), `signoff-16` (`--release`) | `f216add621b6a0446745367faa44648479d96b4c1d70e12811e365fd145a6373` |
 | 1.2, clock and hold recovery | `c9dc625` | `make signoff` | `signoff-20` (`--record`, on `rebuild-09`), `signoff-21` (`--release`) | `f1eb336a8004d6258ae300a9ffdb917f771dd354c73c20b543439f1dfb79cbb3` |
@@ -47,33 +47,37 @@ sign-off configuration). Each figure names its run: `signoff-14` is release
 1.1's recorded sign-off, `signoff-20` release 1.2's on `rebuild-09`, and the
 project's checks ran in the same `make signoff`.
 
-| Target | Limit or goal | Release 1.1 | Release 1.2 |
-|---|---|---|---|
-| Setup at SS, both modes, 5% OCV | >= 0 | +10.7 ps | +6.2 ps (`signoff-20`) |
-| Hold at FF, both modes | >= 0 | +1.41 ps | +5.33 ps (`signoff-20`) |
-| Port budgets 375, 420, 1,030 ps | as specified | met | met (`signoff-20`) |
-| Port registers from clock mean, SS | 46.9 ps (core_clk) | 28.2 ps | 33.7 ps (`signoff-20`) |
-| Clock-pin slew at TT | 60 ps | 43.6 ps | 37.6 ps (`signoff-20`) |
-| core_clk spread at SS | 120 ps | 113.1 ps | 96.6 ps (`rebuild-09`, clock check) |
-| Macro taps ahead of slice registers, SS and FF | 10 to 40 ps | 16.2 to 31.4 ps (SS) | 18.3 to 34.7 ps, 12.8 to 25.0 ps (`rebuild-09`) |
-| Slew, capacitance, fanout, DRC, LVS, slices, feed points | clean | clean | clean (`signoff-20`, `rebuild-09`) |
-| SLVT share | 25% | 4.09% | 2.74% (`rebuild-09`) |
-| Static IR drop at SS, the block's own | 3% | 2.13% at 103.7 mW | 2.09% at 100.7 mW (`signoff-20`) |
-| Die area; utilization at floorplan, placed | 39,062 um2; 54% | 39,061.6 um2; 54.30%, 66.45% | 39,061.6 um2; 54.15%, 62.57% (`rebuild-09`, `signoff-20`) |
-| Throughput, forward and back | 0.9 voxel/cycle | 0.946, 0.954 | 0.946, 0.954 (`signoff-20`) |
-| Bench items, gate-level runs | all pass | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 (`signoff-20`) |
-| Line and branch coverage | 90% | 99.81%, 99.18% | 99.81%, 99.18% (`signoff-20`) |
-| Mutants caught, all and control | 85%, 70% | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 (`signoff-20`) |
-| Scan shift (nine chains), four-state reset, floorplan and scan | pass | pass | pass (`rebuild-09`) |
-| Timing models against the block (`check-views`) | 10 ps | within 0.5 ps | within 0.8 ps; LEF pins equal release 1.1's (`rebuild-09`) |
-| Cell area, sign-off's figure | goal: at most 20,700 um2 | 21,350.7 um2 | 19,966.6 um2 (`signoff-20`) |
-| Power at SS on the workload | goal: at most 101.6 mW | 103.67 mW | 100.71 mW (`signoff-20`) |
-| Hold cells, by `make hold-cells` | goal: at most 7,800 | 15,787 (`baseline-1.1`) | 2,849 (`rebuild-09`) |
-| Gated core_clk registers at SS, mean and spread | spread well under 120 ps | 501.5 ps, 113.1 ps (`baseline-1.1`) | 441.8 ps, 78.9 ps; all registers 96.6 ps (`rebuild-09`) |
-| Post-route ECO's nets | only nets of changed cells | 128,262 (`rebuild-07`) | 111, all of changed cells, no neighbour's, no clock net (`rebuild-09`) |
-| ECO repeats from one routed database | equal databases | no (`eco-09`) | yes at 14 threads (`eco-12`, on `rebuild-08`) |
+| Target | Limit or goal | Release 1.1 | Release 1.2 | Release 1.3 development build |
+|---|---|---|---|---|
+| Setup at SS, both modes, 5% OCV | >= 0 | +10.7 ps | +6.2 ps (`signoff-20`) | +8.3 ps |
+| Hold at FF, both modes | >= 0 | +1.41 ps | +5.33 ps (`signoff-20`) | +5.31 ps |
+| Port budgets 375, 420, 1,030 ps | as specified | met | met (`signoff-20`) | met |
+| Port registers from clock mean, SS | 46.9 ps (core_clk) | 28.2 ps | 33.7 ps (`signoff-20`) | 34.5 ps |
+| Clock-pin slew at TT | 60 ps | 43.6 ps | 37.6 ps (`signoff-20`) | 46.4 ps |
+| core_clk spread at SS | 120 ps | 113.1 ps | 96.6 ps (`rebuild-09`, clock check) | 87.6 ps (clock check) |
+| Macro taps ahead of slice registers, SS and FF | 10 to 40 ps | 16.2 to 31.4 ps (SS) | 18.3 to 34.7 ps, 12.8 to 25.0 ps (`rebuild-09`) | 21.0 to 34.9 ps, 14.7 to 28.1 ps |
+| Slew, capacitance, fanout, DRC, LVS, slices, feed points | clean | clean | clean (`signoff-20`, `rebuild-09`) | clean |
+| SLVT share | 25% | 4.09% | 2.74% (`rebuild-09`) | 2.39% |
+| Static IR drop at SS, the block's own | 3% | 2.13% at 103.7 mW | 2.09% at 100.7 mW (`signoff-20`) | 2.09% at 101.0 mW |
+| Die area; utilization at floorplan, placed | 39,062 um2; 54% | 39,061.6 um2; 54.30%, 66.45% | 39,061.6 um2; 54.15%, 62.57% (`rebuild-09`, `signoff-20`) | 39,061.6 um2; placed 63.00% |
+| Throughput, forward and back | 0.9 voxel/cycle | 0.946, 0.954 | 0.946, 0.954 (`signoff-20`) | bench passed (same RTL) |
+| Bench items, gate-level runs | all pass | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 (`signoff-20`) | 16 of 16, 24 of 24 |
+| Line and branch coverage | 90% | 99.81%, 99.18% | 99.81%, 99.18% (`signoff-20`) | passed (same RTL and bench) |
+| Mutants caught, all and control | 85%, 70% | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 (`signoff-20`) | 26 of 30, 18 of 20 |
+| Scan shift (nine chains), four-state reset, floorplan and scan | pass | pass | pass (`rebuild-09`) | pass |
+| Timing models against the block (`check-views`) | 10 ps | within 0.5 ps | within 0.8 ps; LEF pins equal release 1.1's (`rebuild-09`) | not run |
+| Cell area, sign-off's figure | goal: at most 20,700 um2 | 21,350.7 um2 | 19,966.6 um2 (`signoff-20`) | 20,120.7 um2 |
+| Power at SS on the workload | goal: at most 101.6 mW | 103.67 mW | 100.71 mW (`signoff-20`) | 101.02 mW |
+| Hold cells, by `make hold-cells` | goal: at most 7,800 | 15,787 (`baseline-1.1`) | 2,849 (`rebuild-09`) | 2,898 |
+| Gated core_clk registers at SS, mean and spread | spread well under 120 ps | 501.5 ps, 113.1 ps (`baseline-1.1`) | 441.8 ps, 78.9 ps; all registers 96.6 ps (`rebuild-09`) | not measured; all registers 87.6 ps |
+| Post-route ECO's nets | only nets of changed cells | 128,262 (`rebuild-07`) | 111, all of changed cells, no neighbour's, no clock net (`rebuild-09`) | 133, of changed cells |
+| ECO repeats from one routed database | equal databases | no (`eco-09`) | yes at 14 threads (`eco-12`, on `rebuild-08`) | not run |
+| Spare plan: 64 groups of 16, reach, ties, chains | 30 um, 24 loads | none | none | met: 24.19 um, 12 to 17 loads |
+| Clock nets changed after the trim, by shape | none | not measured | 48 of 2,326 (`rebuild-09`) | 45 of 2,388 (missed) |
 
 The figures of release 1.1 come from `signoff-14` unless a run is named.
+The last column is release 1.3's development build `dev-13` and its
+sign-off run `signoff-22` (SIGNOFF PASS, not recorded), not a release.
 The insertion delays of both releases, for a chip that balances its tree
 to the block, are in the integration notes, section Release 1.2.
 
@@ -82,17 +86,33 @@ to the block, are in the integration notes, section Release 1.2.
 Releases 1.0 and 1.1 are signed off; their known weaknesses stay listed in
 [Releases 1.0 and 1.1](runs/releases.rst).
 
+Release 1.3 is in progress and not released. It adds 64 groups of spare
+cells to the base layers, so that a later functional fix can be made in the
+metal and via layers alone (integration notes, section Release 1.3). The
+spare step, its protection in every later stage, the floorplan check's
+spare items with their bad inputs, and `make spares` are in the flow and in
+CI (`ci: 11 passed, 0 failed` at `116af37`, fresh clone, empty `HOME`,
+836 s). The development build `dev-13` carried them to a final database on
+which `signoff-22` ended SIGNOFF PASS (29 checks, not recorded) and the
+seven project checks passed ([spare cells](runs/spares.rst)). Open for
+release 1.3:
+
+- The clean `make signoff` with `--record` and the `--release` run are not done, so release 1.3 has no commit or final DEF in the release table.
+- Clock nets are not held after the trim: `dev-13` changed 45 of 2,388 by shape (`make check-clock-freeze`, listed in `tb/pending`). Routing with the clock nets held (`HOLD_CLOCK_NETS=1`) did not converge in `freeze-01` and `freeze-02`, since clock wires from the clock routing stage cover the only access of some signal pins ([clock freeze](runs/clock_freeze.rst)).
+- The routing and ECO scripts as merged (the clock shape count and the shared access retry) have not yet run to a routed database; `dev-13` routed with the scripts of `b177f7b`.
+- The ECO was not run twice on release 1.3's routed database, and check-views and the clock branch figures were not run on `dev-13`.
+
 Release 1.2 is signed off: `make signoff THREADS=14 SIGNOFF_FLAGS=--record`
 from a clean checkout with an empty build folder (`rebuild-09`) ended
 SIGNOFF PASS in `signoff-20` with every project check passing, and the release run `signoff-21` (`--release`) on the same database
 ended SIGNOFF PASS with 28 checks passed, its recorded figures equal.
-Every target above is met. Nothing stands in `tb/pending` beyond the lock's
-row `*`. CI ended `ci: 10 passed, 0 failed` at `5fa4e8a` in a fresh clone with an
+Every target above is met. At release 1.2 nothing stood in `tb/pending`
+beyond the lock's row `*`. CI ended `ci: 10 passed, 0 failed` at `5fa4e8a` in a fresh clone with an
 empty `HOME` (713 s). These weaknesses are known:
 
 - Clock nets are routed first, and the taps and port-register drivers are trimmed on those routes, but they are not frozen: by shape, signal routing changed the wires of 46 of the 2,326 clock nets in `rebuild-09` and the ECO two more (the routing log's count of 2,326 compared pointers, not lengths). The closing guide's method (held nets made special in a DEF session, the changed nets copied back) was tried in `freeze-01`, where the router was left with 32 shorts at signal pins under held clock wires. The final taps (18.3 to 34.7 ps) stay inside 10 to 40 ps.
 - Sign-off's drc samples windows of the die. The V1.S.2 repair (V1 obstructions in the cell masters at the clock routing stage) was also checked on the whole of `rebuild-09`'s GDS by a diagnostic run of the deck's V1 rules alone (`v1-diag-02`: no V1.S.2 marker); the deck's other rules were not run on the whole die.
-- Routed setup in `rebuild-09` started at -35.5 ps against -8.4 ps in `rebuild-08`, with different routes from clock routing on; the paths that lost the time were not traced, and the ECO closed them.
+- Routed setup in `rebuild-09` started at -35.5 ps against -8.4 ps in `rebuild-08`, and the ECO closed it. `trace-01` and `trace-02` traced the loss to the routing stage's second global route, which sends bank 3's write-data nets round the macro instead of over it on M6 (-36.9 ps on its own guides); the fix is not made ([route trace](runs/route_trace.rst)).
 - The ECO wrote the same database twice at 14 threads on `rebuild-08`'s routed database (`eco-12`); the test was not repeated on `rebuild-09`'s, nor at another thread count.
 - Hold at FF is met by 5.33 ps. On release 1.2 the global-route estimate's 1% points for macro inputs and functional paths (14.9 and 16.6 ps) lie above their margins (9 and 12 ps), although only one endpoint fell below zero after routing (`hold-corr-02`); the ECO's own margins are not measured.
 - The Vt recovery took its 50 ps round back whole, as four paths fell under its margin.
@@ -119,6 +139,7 @@ the only sign-off.
 | `make check-vt-trim-test`, `make check-floorplan-test`, `make bank-report` | Vt trim on an open net, floorplan check on misplaced or miswired spare cells, bank loop endpoints |
 | `make hold-cells power-breakdown clock-branches spares` | hold cells by role, power by group from a sign-off run, core_clk insertion by branch kind, spare cells by kind and group with their area, reach, tie loads and power |
 | `make correlate-hold`, `make correlate-rc` | hold and setup estimates of the stages against the routed extraction |
+| `make route-trace`, `make check-clock-freeze`, `make check-clock-freeze-test` | setup lost from global to detailed routing, path by path; clock wire shapes against the trim database, and that check on a moved clock wire |
 | `signoff run signoff/erding_sfp.toml --only bench` | the testbench on the RTL |
 | `python3 model/generate_cases.py` | rewrites `tests/cases/` from the reference model |
 
