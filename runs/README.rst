@@ -937,3 +937,14 @@ that decided something.
      - 153,359
      - 63.0%
      - ``spares.rst``
+   * - ``dev-14``
+     - ``dev-13``'s routed database, ECO script at ``aeb106b``
+     - the ECO as merged (clock shape count, shared access retry) at 8 threads: 133 nets, 0 router violations, 2 of 2,388 clock nets changed by the ECO's routing, spares unchanged; the same figures as ``dev-13``'s ECO
+     - +8.4
+     - 0
+     - +5.2
+     - 
+     - 0
+     - 
+     - 
+     - ``clock_freeze.rst``

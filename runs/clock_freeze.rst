@@ -199,3 +199,9 @@ stage's routing of stripped clock nets and its open-net check stay in the
 flow. The next attempt must change the clock routing stage so that clock M2
 leaves the signal pins' access free, and is judged at the signal routing
 stage first.
+
+``dev-14`` ran the ECO as merged (default routing, the clock shape count
+and the access retry shared with the held session) on ``dev-13``'s routed
+database at 8 threads. It gave ``dev-13``'s figures (133 nets, SS setup
++8.4 ps, FF hold +5.2 ps, 0 router violations) and printed "Clock nets with
+changed wires after the ECO's routing: 2 of 2388".

@@ -91,15 +91,15 @@ cells to the base layers, so that a later functional fix can be made in the
 metal and via layers alone (integration notes, section Release 1.3). The
 spare step, its protection in every later stage, the floorplan check's
 spare items with their bad inputs, and `make spares` are in the flow and in
-CI (`ci: 11 passed, 0 failed` at `116af37`, fresh clone, empty `HOME`,
-836 s). The development build `dev-13` carried them to a final database on
+CI (`ci: 11 passed, 0 failed` at `aeb106b`, fresh clone, empty `HOME`,
+791 s). The development build `dev-13` carried them to a final database on
 which `signoff-22` ended SIGNOFF PASS (29 checks, not recorded) and the
 seven project checks passed ([spare cells](runs/spares.rst)). Open for
 release 1.3:
 
 - The clean `make signoff` with `--record` and the `--release` run are not done, so release 1.3 has no commit or final DEF in the release table.
 - Clock nets are not held after the trim: `dev-13` changed 45 of 2,388 by shape (`make check-clock-freeze`, listed in `tb/pending`). Routing with the clock nets held (`HOLD_CLOCK_NETS=1`) did not converge in `freeze-01` and `freeze-02`, since clock wires from the clock routing stage cover the only access of some signal pins ([clock freeze](runs/clock_freeze.rst)).
-- The routing and ECO scripts as merged (the clock shape count and the shared access retry) have not yet run to a routed database; `dev-13` routed with the scripts of `b177f7b`.
+- The routing stage as merged (the clock shape count) has not yet run to a routed database, since `dev-13` routed with the scripts of `b177f7b`. The ECO as merged ran on `dev-13`'s routed database (`dev-14`) with `dev-13`'s figures, 0 router violations and 2 clock nets changed.
 - The ECO was not run twice on release 1.3's routed database, and check-views and the clock branch figures were not run on `dev-13`.
 
 Release 1.2 is signed off: `make signoff THREADS=14 SIGNOFF_FLAGS=--record`
