@@ -43,10 +43,6 @@ set_timing_derate -late [expr {1.0 + $macro_derate}] -cell_delay [get_lib_cells 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
-# Hold scan_en high, so that every flop takes its scan input and every
-# clock gate stays open.
-set_case_analysis 1 [get_ports scan_en]
-
 # Apply one budget to the inputs and outputs of an interface
 proc budget_ports {edge budget patterns} {
   foreach direction {input output} {
@@ -64,6 +60,8 @@ set core_edge [at_mean_arrival core_clk]
 set cfg_edge [at_mean_arrival cfg_clk]
 
 # Core ports and chains 0 to 7
+# scan_en is left free, so that its paths to every SE pin and clock gate
+# test enable are timed against the tester budget like any other input.
 set tester_budget 3000.0
 budget_ports $core_edge $tester_budget {vin_* vout_* wload_* wdrain_*}
 budget_ports $core_edge $tester_budget {scan_en scan_in[7:0] scan_out[7:0]}

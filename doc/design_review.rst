@@ -192,8 +192,9 @@ that covers each finding.
      - If the repair constraints of the flow hold ``scan_en`` at 0, no shift
        path is repaired for hold, while sign-off times shift at FF.
      - low
-     - The repair constraints leave ``scan_en`` free, and the sign-off
-       constraints set it for each mode.
+     - The repair constraints leave ``scan_en`` free. The functional
+       sign-off constraints hold it at 0, and the shift constraints time it
+       as an input.
      - Sign-off timing in shift at FF
    * - S1
      - Commit written while a view is running

@@ -200,7 +200,8 @@ that led to run ``route-03``).
 In scan shift ``scan_en`` is held at 1 and both clocks run at 10 ns with the
 same phase window as in the functional mode. ``scan_en`` is also the test
 enable of every clock gate, so every gated register shifts. Every port has a
-budget of 3 ns in shift. In the functional mode ``scan_en`` must be held at
+budget of 3 ns in shift, and the transitions of ``scan_en`` are timed with
+that budget to every SE pin and clock gate test enable. In the functional mode ``scan_en`` must be held at
 0, and the scan inputs and outputs are timed with the voxel streams' budget
 on their own clock. The scan outputs are driven only in the scan-inserted
 netlist, which is the netlist view.

@@ -346,8 +346,9 @@ from the pin through the load enable to the output register.
 Setup is checked at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF
 with 8 ps uncertainty. Every port is timed with a ``BUFx4_ASAP7_75t_R``
 driver and a 5 fF load. In the functional mode ``scan_en`` is held at 0 and
-is not timed. In scan shift both clocks run at 10 ns with ``scan_en`` held at
-1, and every port has a budget of 3 ns.
+is not timed. In scan shift both clocks run at 10 ns, and every port has a
+budget of 3 ns. This includes ``scan_en``, whose paths to every scan flop's
+SE pin and every clock gate's test enable are timed at SS and FF.
 
 Stream formats
 --------------

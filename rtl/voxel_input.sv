@@ -46,6 +46,7 @@ module voxel_input (
   logic                       vin_tuser_pin;
   logic                       pin_open;
   logic                       pin_closing;
+  logic [9:0]                 pin_remaining;
   logic                       skid_room;
 
   logic                       skid_pop;
@@ -107,9 +108,27 @@ module voxel_input (
     end
   end
 
-  assign pin_closing = vin_tvalid_pin && vin_tlast_pin && !vin_tuser_pin;
+  // Count the announced voxel beats as the beats reach the pin register, by the column rules of the split below, so
+  // that the pin side knows whether a voxel beat that carries vin_tlast ends the pass. The count starts again from zero
+  // after that beat, so that a beat taken behind it is counted as the next view's first beat.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      pin_remaining <= '0;
+    end else if (vin_tvalid_pin) begin
+      if (vin_tuser_pin) begin
+        if (vin_tdata_pin[50:41] != 10'd0 && !vin_tlast_pin) begin
+          pin_remaining <= vin_tdata_pin[50:41];
+        end
+      end else if (pin_remaining != 10'd0) begin
+        pin_remaining <= vin_tlast_pin ? 10'd0 : pin_remaining - 1'b1;
+      end
+    end
+  end
 
-  // Close the pin side as soon as the last voxel beat is in, so that at most one beat of the next view is taken early.
+  assign pin_closing = vin_tvalid_pin && vin_tlast_pin && !vin_tuser_pin && pin_remaining != 10'd0;
+
+  // Close the pin side as soon as the announced voxel beat that carries vin_tlast is in, so that at most one beat of
+  // the next view is taken early.
   always_ff @(posedge clock) begin
     if (reset) begin
       pin_open <= 1'b0;
@@ -182,7 +201,7 @@ module voxel_input (
         remaining <= remaining - 1'b1;
       end
 
-      if ((voxel_take || voxel_drop) && head_last) begin
+      if (voxel_take && head_last) begin
         accept_open <= 1'b0;
       end
     end
