@@ -238,7 +238,9 @@ readies can be loaded high from edge 3, and the first transfer can complete
 at edge 4. The other domain sees the release at the same edges as it sees the
 reset in the table. After a core reset the write channels reopen from the
 ``cfg_clk`` edge that falls on core edge 3 or 4, and after a cfg reset the
-core takes commits again from core edge 5.
+core takes commits again from core edge 5. After every core reset, power-up
+included, both ports accept and discard beats, without setting
+``STREAM_ERROR``, until the first commit takes effect.
 
 A reset pin must be held low for at least three cycles of its own clock, so
 that at least two edges sample it low. A shorter cfg reset could end before
@@ -271,11 +273,12 @@ Reset of one domain alone
        return to their reset values, and the window contents become unknown.
        ``vout_`` and ``wdrain_`` beats not yet taken are lost. The shadow
        registers are kept. ``vin_tready`` and ``wload_tready`` are low from
-       edge 3 to the end of the reset. After its release both ports accept
-       and discard beats, without setting ``STREAM_ERROR``, until the first
-       commit takes effect, so that beats a source was holding when the reset
-       came are not taken as the next view's. The source must stop the
-       abandoned streams before that commit and start new ones after it.
+       edge 3 to the end of the reset. After its release both ports discard
+       beats until the first commit takes effect (section Reset timing), so
+       that beats a source was holding when the reset came are not taken as
+       the next view's. The source must stop the abandoned streams before
+       the commit is written, and may start new ones once its write
+       response has been given.
        AXI4-Lite write channels are held (``s_axil_awready`` and
        ``s_axil_wready`` low, a write already in the pin registers waits)
        while the core is in reset, and the writes are taken in order after
@@ -384,23 +387,31 @@ complement). Bits above are ignored. The n-th voxel beat after a header
 (n from 0) has z index ``first_z + n``. ``vin_tlast`` marks the last voxel
 beat of a view, never a header.
 
-In backprojection every accepted voxel beat returns on ``vout_`` with its
-updated running sum, in the same order, and ``vout_tlast`` repeats the
-input's. In forward projection ``vout_`` stays idle.
+In backprojection every voxel beat that is not dropped returns on ``vout_``
+with its updated running sum, in the same order, and ``vout_tlast`` repeats
+the input's. A dropped beat returns nothing. In forward projection ``vout_``
+stays idle.
 
 The following beats are dropped and set ``STATUS.STREAM_ERROR``:
 
 - a header with ``voxel_count`` = 0, or with ``vin_tlast`` = 1
-- a voxel beat that no header announced (before the first header, after the
-  announced count, or after a dropped header)
+- a voxel beat that no header announced (before the view's first valid
+  header, or after the count that the last valid header announced)
 
-A dropped header does not affect the column in progress. A valid header
-that arrives before its predecessor's count is exhausted starts a new column,
-and also sets ``STREAM_ERROR``. A voxel beat that carries ``vin_tlast`` ends
-the pass even when its column's count is not exhausted, and sets no error.
-The voxel pass ends only with an announced voxel beat that carries
-``vin_tlast``. A stream that never sends one leaves the view busy until a
-core reset. Header bits outside the four fields are ignored.
+A dropped header announces nothing and does not affect the column in
+progress. A valid header that arrives before its predecessor's count is
+exhausted starts a new column, and also sets ``STREAM_ERROR``. A valid header
+that no voxel beat follows is not computed and counts in neither truncation
+count. Every view starts with no column in progress, so voxel beats before
+its first valid header are dropped, also when ``vin_tlast`` cut the previous
+view's last column short.
+
+An announced voxel beat that carries ``vin_tlast`` ends the pass even when
+its column's count is not exhausted, and sets no error. The voxel pass ends
+only with an announced voxel beat that carries ``vin_tlast``, and a dropped
+beat that carries it ends nothing. A stream that never sends one leaves the
+view busy until a core reset. Header bits outside the four fields are
+ignored.
 
 Window streams
 ~~~~~~~~~~~~~~
@@ -440,8 +451,8 @@ A view runs these phases in order:
    clear. Every word of every bank is written with zero in 128 cycles.
 2. Load, when ``LOAD`` is set. The window takes exactly 512 beats from
    ``wload_``.
-3. Voxel pass. ``vin_`` beats are taken until the voxel beat that carries
-   ``vin_tlast`` has passed through the banks (and, in backprojection, into
+3. Voxel pass. ``vin_`` beats are taken until the announced voxel beat that
+   carries ``vin_tlast`` has passed through the banks (and, in backprojection, into
    the output FIFO).
 4. Drain, when ``DRAIN`` is set. The window is sent as 512 beats on
    ``wdrain_``, clearing behind the read when ``DRAIN_CLEAR`` is set.
@@ -452,8 +463,8 @@ pass does not change the window.
 
 ``vin_`` may take beats into its FIFOs from the moment the view starts, but
 no voxel enters the weight pipeline before the voxel pass. ``vin_tready`` comes
-from a flip-flop, so it falls one cycle after the beat that carries
-``vin_tlast`` is taken. A beat taken in that cycle is kept for the next view,
+from a flip-flop, so it falls one cycle after the announced voxel beat that
+carries ``vin_tlast`` is taken. A beat taken in that cycle is kept for the next view,
 and ``vin_tready`` then stays low until the next view starts. ``wload_tready``
 is high only in the load phase (and in the discard period after a core
 reset).
@@ -464,7 +475,8 @@ and a pending commit takes effect in the next cycles.
 Register map
 ------------
 
-All registers are 32 bits wide on 32-bit aligned addresses. Byte strobes
+All registers are 32 bits wide on 32-bit aligned addresses. Address bits
+[1:0] are ignored. Byte strobes
 select the bytes written. Unused bits read as zero and ignore writes. An
 address that is not listed reads as zero and ignores writes. Writes to the
 read-only registers are ignored. Every response is OKAY.
@@ -667,8 +679,9 @@ Requests that meet
        the last voxel has passed through the banks.
    * - ``vin_`` and ``wload_`` beats of the next view offered while the
        current view runs
-     - They wait until their view starts. After the beat that carries
-       ``vin_tlast``, ``vin_`` takes no further beat in the same view.
+     - They wait until their view starts. After the announced voxel beat
+       that carries ``vin_tlast``, ``vin_`` takes no further beat in the same
+       view.
    * - A register write during a running view
      - The write reaches the shadow copy only, and the active copy is
        unchanged until the next commit takes effect.

@@ -448,22 +448,37 @@ Routing and timing closure
 Signals route on M2 to M7 and clocks on M4 to M7. Global routing holds back
 half of M2, which carries the cells' pin access and the rails' vias, 30% of
 M3 and 15% of the layers above, and every row is filled with fill and decap
-cells before detailed routing. Timing left after routing is closed by an
-ECO on the extracted routed database, which runs these steps in order:
+cells before detailed routing.
 
-- a buffer of its own for each group of registers whose clock pins see
-  more than 60 ps of slew, which happens on leaf nets routed around a macro,
-- the macro taps trimmed again on the routed wires, to bring each tap that
-  leads by more than 36 ps at SS nearer 25 ps,
-- a tie cell for each tie load, and slew repair,
-- setup repair by sizing and Vt swaps with a 5 ps margin (SLVT within the
-  25% cap), then hold repair by buffers with a 5 ps margin,
-- buffers on every scan input with less than 20 ps of hold slack,
-- mirroring of the cells to shorten wires, and detailed routing again of
-  every net on a changed cell or on a macro pin.
+The clock nets are routed before any signal net. The clock trim stage then
+adjusts the tree on those routed wires, while the signal nets are still
+unrouted and the clock arrivals are exact:
+
+- Each port register that arrives more than 4% of its clock's period after
+  the clock's mean at SS (37.5 ps on ``core_clk``) has up to three clock
+  cells above it resized, to bring it nearest 25 ps after the mean.
+- Each macro tap that leads its slice registers by more than 38 ps at SS
+  gets the delay cell that brings its SS lead nearest 30 ps, with its FF lead
+  kept at 15 ps or more.
+
+Timing left after signal routing is closed by an ECO on the routed database,
+with the routing stage's parasitics, which runs these steps in order:
+
+- slew repair with a 10 ps margin,
+- setup repair by sizing and Vt swaps with a 5 ps margin, then hold repair
+  by buffers with a 5 ps margin,
+- a buffer beside every scan input with less than 5 ps of hold slack at
+  either corner, in up to three rounds,
+- the original masters back on resized registers and clock cells, whose
+  clock pins sit on routed clock wires, unless the change is a Vt swap,
+- legalization of the new and resized cells with every other cell held, and
+  detailed routing again of every net on a new, resized or moved cell.
 
 Setup buffering is left out of the ECO, because at 160,000 cells it made no
-progress on global-route parasitics.
+progress in 35 minutes. A last stage swaps Vt on the routed
+database, which keeps every wire: Vt swaps on the worst setup paths to a
+5 ps margin, Vt swaps of clock cells that narrow the ``core_clk`` spread, and
+one flavour up for every signal cell whose setup slack stays above 8 ps.
 
 Units
 -----
