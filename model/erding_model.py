@@ -512,9 +512,8 @@ class ErdingSfp:
                 continue
 
             # Drop an unannounced voxel
+            # Keep the pass running after a dropped beat with tlast, because only an announced voxel beat ends it.
             if not remaining:
-                if tlast:
-                    raise SpecificationGap("tlast on an unannounced voxel beat")
                 self.status_sticky |= STATUS_STREAM_ERROR
                 self.statistics["dropped_beats"] += 1
                 continue

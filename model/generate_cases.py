@@ -642,6 +642,66 @@ def case_stream_errors(F, output, rng):
     case.save()
 
 
+def stray_tlast_stream(direction, columns, rng):
+    value = stream_value(direction)
+
+    def header(column, count=None):
+        column_x, column_y, first_z, column_count = column
+        return (1, 0, encode_header(column_x, column_y, first_z, column_count if count is None else count))
+
+    def voxels(number, last=0):
+        return [(0, last, voxel_beat(direction, value(rng), rng)) for _ in range(number)]
+
+    beats = []
+
+    # Send a stray tlast before the first header
+    beats += voxels(1, last=1)
+    beats += [header(columns[0])] + voxels(columns[0][3])
+
+    # Send one after the count is exhausted
+    beats += voxels(1, last=1)
+    beats += [header(columns[1])] + voxels(columns[1][3])
+
+    # Send one after a zero-count header with no column in progress
+    beats += [header(columns[2], count=0)] + voxels(1, last=1)
+    for column in columns[2:-2]:
+        beats += [header(column)] + voxels(column[3])
+
+    # End on a one-voxel column right after a stray tlast
+    beats += [header(columns[-2])] + voxels(columns[-2][3]) + voxels(1, last=1)
+    beats += [header(columns[-1])] + voxels(columns[-1][3] - 1) + voxels(1, last=1)
+    return beats
+
+
+def case_stray_tlast(F, output, rng):
+    case = Case("stray_tlast", "voxel beats with tlast that no header announced, in both directions", F, output)
+    columns = block_columns(252, 252, 4, 2, 246, 10) + [(253, 254, 250, 2), (254, 254, 251, 1)]
+    announced = sum(count for *_, count in columns)
+
+    phases = (
+        (FORWARD, CONTROL_DRAIN),
+        (BACKPROJECTION, CONTROL_LOAD),
+    )
+    for direction, control in phases:
+        case.comment(f"{'backprojection' if direction else 'forward'} view with stray tlast beats")
+        registers = view_registers(40, 1.7, 0.9, control | direction, rng)
+        centre_window(registers, columns)
+        case.set_view(registers)
+        case.commit()
+        load = sample_load(rng) if control & CONTROL_LOAD else ()
+        beats = stray_tlast_stream(direction, columns, rng)
+        vout_start = len(case.vout)
+        statistics = case.view(direction, beats, load)
+        assert statistics["dropped_beats"] == 5 and statistics["voxels"] == announced
+        assert case.model.status() & STATUS_STREAM_ERROR
+        if direction == BACKPROJECTION:
+            assert [last for last, _ in case.vout[vout_start:]] == [0] * (announced - 1) + [1]
+        strays = [str(k) for k, (tuser, last, _) in enumerate(beats[:-1]) if last and not tuser]
+        case.notes.append(f"  dropped voxel beats with tlast at vin beats {', '.join(strays)} of the view")
+        case.check_counts()
+    case.save()
+
+
 def case_window_edges(F, output, rng, release=None):
     case = Case(release_name("window_edges", release),
                 "footprints across all four window edges and clamped first column and row", F, output, release)
@@ -1383,6 +1443,7 @@ CASES = {
     "saturation": case_saturation,
     "truncation": case_truncation,
     "stream_errors": case_stream_errors,
+    "stray_tlast": case_stray_tlast,
     "window_edges": case_window_edges,
     "workload": case_workload,
     "back_to_back": case_back_to_back,
