@@ -948,3 +948,25 @@ that decided something.
      - 
      - 
      - ``clock_freeze.rst``
+   * - ``bench-before``
+     - RTL at ``27cf1b2`` with the case ``stray_tlast``
+     - bench on RTL: 16 of 17 items, ``stray_tlast`` stopped by the watchdog after 2 ``vin_`` beats
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``stray_tlast.rst``
+   * - ``bench-after``
+     - RTL at ``87704f9``
+     - bench on RTL: 17 of 17 items, 0.946 and 0.954 voxel/cycle
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``stray_tlast.rst``
