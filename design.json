@@ -64,7 +64,6 @@
       "+test=stalls +case=saturation +seed=3 +status=same_cycle,saturation",
       "+test=cfg_reset_commit +case=back_to_back +status=held_commit",
       "+test=stalls +case=stream_errors +seed=4 +status=consecutive_cycles",
-      "+test=stalls +case=stray_tlast +seed=8",
       "+test=plain +case=window_edges +status=core_reset_mid_view,window_edges",
       "+test=core_reset +case=forward_basic +seed=5 +status=core_reset_after_clip",
       "+test=cfg_reset +case=truncation +seed=6 +status=cfg_reset_mid_view,truncation",

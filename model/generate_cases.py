@@ -597,7 +597,8 @@ def broken_stream(direction, columns, rng):
 
 
 def case_stream_errors(F, output, rng):
-    case = Case("stream_errors", "dropped beats and STREAM_ERROR, then a clean view", F, output)
+    case = Case("stream_errors", "dropped beats and STREAM_ERROR, then a clean view, misplaced wload_tlast and "
+                "voxel beats with tlast that no header announced", F, output)
     columns = block_columns(254, 250, 4, 2, 244, 10)
 
     phases = (
@@ -639,6 +640,8 @@ def case_stream_errors(F, output, rng):
                   load_tlast=tlast_beats)
         assert case.model.status() & STATUS_STREAM_ERROR
         case.check_counts()
+
+    stray_tlast_views(case, rng)
     case.save()
 
 
@@ -673,8 +676,7 @@ def stray_tlast_stream(direction, columns, rng):
     return beats
 
 
-def case_stray_tlast(F, output, rng):
-    case = Case("stray_tlast", "voxel beats with tlast that no header announced, in both directions", F, output)
+def stray_tlast_views(case, rng):
     columns = block_columns(252, 252, 4, 2, 246, 10) + [(253, 254, 250, 2), (254, 254, 251, 1)]
     announced = sum(count for *_, count in columns)
 
@@ -699,7 +701,6 @@ def case_stray_tlast(F, output, rng):
         strays = [str(k) for k, (tuser, last, _) in enumerate(beats[:-1]) if last and not tuser]
         case.notes.append(f"  dropped voxel beats with tlast at vin beats {', '.join(strays)} of the view")
         case.check_counts()
-    case.save()
 
 
 def case_window_edges(F, output, rng, release=None):
@@ -1443,7 +1444,6 @@ CASES = {
     "saturation": case_saturation,
     "truncation": case_truncation,
     "stream_errors": case_stream_errors,
-    "stray_tlast": case_stray_tlast,
     "window_edges": case_window_edges,
     "workload": case_workload,
     "back_to_back": case_back_to_back,
