@@ -949,8 +949,8 @@ that decided something.
      - 
      - ``clock_freeze.rst``
    * - ``bench-before``
-     - RTL at ``27cf1b2`` with the case ``stray_tlast``
-     - bench on RTL: 16 of 17 items, ``stray_tlast`` stopped by the watchdog after 2 ``vin_`` beats
+     - ``913b758`` with ``voxel_input.sv`` of ``27cf1b2``
+     - bench on RTL: 15 of 16 items, the ``stream_errors`` run stopped by the watchdog in view 5 at the first stray ``vin_tlast`` beat
      - 
      - 
      - 
@@ -960,8 +960,8 @@ that decided something.
      - 
      - ``stray_tlast.rst``
    * - ``bench-after``
-     - RTL at ``87704f9``
-     - bench on RTL: 17 of 17 items, 0.946 and 0.954 voxel/cycle
+     - RTL at ``913b758``
+     - bench on RTL: 16 of 16 items, 0.946 and 0.954 voxel/cycle
      - 
      - 
      - 
