@@ -339,11 +339,18 @@ block's outputs.
 Release 1.3
 -----------
 
-Release 1.3 has release 1.2's function, outline, pins and their order,
-slices, supply grid, constraints and chain regions, and its LEF equals
+Release 1.3 has release 1.2's outline, pins and their order, slices,
+supply grid, functional constraints and chain regions, and its LEF equals
 release 1.1's (``make check-views``). It adds 64 groups of spare cells in
 the base layers, so that a later functional fix can be made in the metal
 and via layers alone.
+
+Its function differs from release 1.2's in one case. A voxel beat that
+carries ``vin_tlast`` but that no header announced is dropped and ends
+nothing, so the view goes on to the announced beat that carries
+``vin_tlast`` (Erding-SFP interface, section Voxel stream). In release 1.2
+such a beat closed ``vin_`` and the view never completed. The shift
+constraints time ``scan_en`` as an input (section Scan).
 
 Each group holds 16 RVT cells: two INVx1, one INVx3, two NAND2x1, two
 NOR2x1, one each of AOI22x1, OAI22x1, AO22x1, XOR2x1 and XNOR2x1, two SDFHx1
