@@ -33,6 +33,123 @@ repair_tie_fanout -separation 1.0 [join $tie_high /]
 detailed_placement
 step_done "Tie cells"
 
+# Rebuild the scan_en tree by location
+# Placement's fanout repair strings the scan_en loads on chains of up to 30 buffers (1,211 in
+# rebuild-10), which reached the last SE pin about 10 ns after the pin at SS, while the shift
+# constraints give the net 7 ns. The loads are split into groups of at most 40 by halving along
+# the longer side, and the groups' buffers again into groups of 16 and 8, so every SE pin and
+# clock gate test enable lies three buffers below the input buffer.
+set scan_input ""
+set scan_loads {}
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  if {[string match input* [[$iterm getInst] getName]]} {
+    set scan_input [$iterm getInst]
+  } else {
+    lappend scan_loads $iterm
+  }
+}
+if {$scan_input eq ""} {
+  error "scan_en has no input buffer"
+}
+set scan_root [[$scan_input findITerm Y] getNet]
+set tree_nets [list $scan_root]
+set tree_buffers {}
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  foreach iterm [[lindex $tree_nets $index] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
+        && ![string match spare_* [$inst getName]]} {
+      lappend tree_buffers $inst
+      lappend tree_nets [[$inst findITerm Y] getNet]
+    } else {
+      lappend scan_loads $iterm
+    }
+  }
+}
+puts "scan_en tree before: [llength $tree_buffers] buffers, [llength $scan_loads] loads"
+
+# Take out the old buffers and hang every load on the input buffer
+foreach iterm $scan_loads {
+  $iterm disconnect
+  $iterm connect $scan_root
+}
+foreach inst $tree_buffers {
+  odb::dbInst_destroy $inst
+}
+foreach net [lrange $tree_nets 1 end] {
+  odb::dbNet_destroy $net
+}
+
+# Return groups of at most size points {x y item}, halving along the longer side
+proc split_groups {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_groups [lrange $sorted $half end] $size]]
+}
+
+# Drive each group from a buffer at its centre, on a net of its own
+proc drive_groups {groups master level root} {
+  global block
+  set points {}
+  foreach group $groups {
+    set x [expr {round([tcl::mathfunc::double [ladd [lmap point $group { lindex $point 0 }]]] / [llength $group])}]
+    set y [expr {round([tcl::mathfunc::double [ladd [lmap point $group { lindex $point 1 }]]] / [llength $group])}]
+    set index [llength $points]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_enable_${level}_$index]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_enable_${level}_net_$index]
+    [$inst findITerm Y] connect $net
+    [$inst findITerm A] connect $root
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend points [list $x $y [$inst findITerm A]]
+  }
+  return $points
+}
+proc ladd {values} {
+  return [tcl::mathop::+ 0 {*}$values]
+}
+
+set points {}
+foreach iterm $scan_loads {
+  set box [[$iterm getInst] getBBox]
+  lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+}
+set leaves [drive_groups [split_groups $points 40] BUFx4f_ASAP7_75t_R leaf $scan_root]
+set middles [drive_groups [split_groups $leaves 16] BUFx12f_ASAP7_75t_R middle $scan_root]
+set tops [drive_groups [split_groups $middles 8] BUFx16f_ASAP7_75t_R top $scan_root]
+puts "scan_en tree after: [llength $tops] top, [llength $middles] middle and [llength $leaves] leaf buffers"
+global_connect
+
+# Legalize the new buffers with every other cell held in place
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match scan_enable_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+step_done "scan_en tree"
+
 # Derate the lower layers for global routing. M2 carries the cells' pin access and the rails'
 # vias, so it gets the largest share held back, which keeps detailed routing short.
 set_global_routing_layer_adjustment M2 0.5

@@ -34,6 +34,13 @@ modes = ["func"]
 stages = 2
 reason = "asynchronous at the pins. Each is sampled by first_stage and second_stage on its own clock, and second_stage feeds only the domain reset register and the ready clears."
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["core_reset_synchronizer.first_stage_reg", "cfg_reset_synchronizer.first_stage_reg"]
+modes = ["shift"]
+reason = "in scan shift scan_en is not held, so each reset pin also reaches the D input of its synchroniser's first stage through the scan flop's multiplexer, and it reaches nothing else. The tester holds both resets inactive while it shifts."
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
