@@ -442,6 +442,12 @@ the strip, and chain 8 takes the ``cfg_clk`` flops. No chain may end on a
 synchronizer's first stage. The SDFH cells have only an inverted output, so
 the chains invert at every stage.
 
+``scan_en`` reaches every SE pin and every clock gate's test enable through
+its input buffer and a tree of three buffer levels, which the global routing
+stage builds by location: groups of at most 40 loads, each driven by a
+BUFx4f, under groups of 16 and then 8 buffers. The shift constraints give the
+net 7 ns from the pin (a 10 ns period less the tester's 3 ns budget).
+
 Routing and timing closure
 --------------------------
 

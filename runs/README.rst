@@ -970,3 +970,25 @@ that decided something.
      - 
      - 
      - ``stray_tlast.rst``
+   * - ``rebuild-10``
+     - clean clone of ``2d929c4`` (voxel input change, ``scan_en`` free in shift), empty build folder
+     - ``make final views THREADS=14`` in 122 minutes: routed -22.8 ps, ECO 140 nets, 0 router violations; 43 of 2,306 clock nets changed shape in routing
+     - +9.2
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 148,595 at placement
+     - 59.5% at placement
+     - ``rebuild_10.rst``
+   * - ``signoff-23``
+     - ``rebuild-10``'s final database, at ``b595362``
+     - SIGNOFF FAIL, 25 passed: shift setup at SS -3.14 ns from ``scan_en`` through chains of up to 107 buffers, and the reset crossings unlisted for shift
+     - -3140 (shift), +9.6 (func)
+     - -5,546 (shift)
+     - +3.2
+     - 
+     - 0
+     - 
+     - 
+     - ``rebuild_10.rst``
