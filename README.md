@@ -31,8 +31,9 @@ target there.
 | 1.1, saturation status ECO | `79151c9` | `make signoff` (release 1.0, then the ECO from it) | `signoff-14` (`--record`), `signoff-16` (`--release`) | `f216add621b6a0446745367faa44648479d96b4c1d70e12811e365fd145a6373` |
 | 1.2, clock and hold recovery | `c9dc625` | `make signoff` | `signoff-20` (`--record`, on `rebuild-09`), `signoff-21` (`--release`) | `f1eb336a8004d6258ae300a9ffdb917f771dd354c73c20b543439f1dfb79cbb3` |
 
-Release 1.1 adds 40 cells to a rebuilt release 1.0 database; its patches
-and ECO script stay at its commit. Release 1.2's clean build `rebuild-09`
+Release 1.1 adds 40 cells to a rebuilt release 1.0 database. Its patches
+and ECO script are in `eco/saturation_status`, outside make and CI, and run
+at its commit `79151c9`. Release 1.2's clean build `rebuild-09`
 ran at `d2f7629`, whose design, flow and constraint files equal `c9dc625`'s;
 that commit adds the recorded figures and records. Release 1.2 is built by the whole flow
 from release 1.1's RTL, testbench and model, merged into `rtl/`, `tb/` and
@@ -117,6 +118,8 @@ empty `HOME` (713 s). These weaknesses are known:
 - Hold at FF is met by 5.33 ps. On release 1.2 the global-route estimate's 1% points for macro inputs and functional paths (14.9 and 16.6 ps) lie above their margins (9 and 12 ps), although only one endpoint fell below zero after routing (`hold-corr-02`); the ECO's own margins are not measured.
 - The Vt recovery took its 50 ps round back whole, as four paths fell under its margin.
 - All core_clk registers spread over 96.6 ps at SS, under 120 ps but not well under it; the ungated registers come about 15 ps early.
+- A voxel beat that carries `vin_tlast` but that no header announced closes `vin_`, and the view never completes until a core reset. Release 1.3's RTL drops such a beat and goes on (integration notes, section Release 1.3).
+- `scan_en` is not timed in scan shift, since the shift constraints hold it at 1. Placement's fanout repair strings its loads on chains of buffers, which in `rebuild-10`, the same flow on release 1.3's RTL, reached the last SE pin 10 ns after the pin at SS, 3.1 ns beyond the shift budget.
 - The timing models hold input OCV as one constant a pin, with no TT or shift-mode model, and the bank macro has a typical view only.
 - Four of 30 mutants survive, argued equivalent at the ports but not proved.
 - `duplicates` lists repeated line runs that are not reviewed one by one.
