@@ -195,7 +195,8 @@ that covers each finding.
      - The repair constraints leave ``scan_en`` free. The functional
        sign-off constraints hold it at 0, and the shift constraints time it
        as an input.
-     - Sign-off timing in shift at FF
+     - Sign-off timing in shift at FF; ``signoff-24`` on ``rebuild-11``:
+       shift hold at FF +3.73 ps, setup from ``scan_en`` at SS +6.19 ns
    * - S1
      - Commit written while a view is running
      - Software writes the next view's registers and commit while the
@@ -502,7 +503,7 @@ changed the plan.
        and the final one.
      - ``freeze-01``, ``freeze-02``: held routing did not converge (32 M2
        shorts at signal pins under clock wires); ``make check-clock-freeze``
-       on ``dev-13``: 45 of 2,388 clock nets changed. Open, listed in
+       on ``rebuild-11``: 35 of 2,306 clock nets changed. Open, listed in
        ``tb/pending``.
    * - S3
      - A spare flop at a chain end breaks the port skew

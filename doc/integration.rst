@@ -371,12 +371,12 @@ chain of their region, never first or last, and are clocked by the nearest
 ungated ``core_clk`` leaf buffer. A spare flop that a change uses therefore
 needs no clock or scan change.
 
-The spare cells take 134.37 um2, 0.67% of the standard cell area, and
+The spare cells take 134.37 um2, 0.68% of the standard cell area, and
 every row site lies within 24.19 um of a group's centre, with 12 to 17
-loads on each tie cell (``make spares`` on the development build
-``dev-13``; release 1.3 is not yet built clean).
-The spare cells draw 0.133 mW at SS on the workload, out of 101.02 mW
-(``signoff-22`` on ``dev-13``), nearly all of it in the flops' clock pins.
+loads on each tie cell (``make spares`` on release 1.3's build
+``rebuild-11``). The spare cells draw 0.134 mW at SS on the workload, out
+of 101.14 mW (``make power-breakdown`` on ``rebuild-11``, against
+``signoff-24``), nearly all of it in the flops' clock pins.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -409,7 +409,9 @@ is recorded in the README. Release 1.1's figures come from ``signoff-14`` and
 its release run ``signoff-16`` on the ECO of the clean rebuild ``rebuild-07``
 (section Release 1.1). Release 1.2's come from ``signoff-20`` on the
 final database of the clean rebuild ``rebuild-09`` and its release run on
-the same database (section Release 1.2).
+the same database (section Release 1.2). Release 1.3's figures come from
+``signoff-24`` and the reports on the final database of its clean build
+``rebuild-11`` (section Release 1.3); release 1.3 is not released.
 
 .. list-table::
    :header-rows: 1

@@ -992,3 +992,25 @@ that decided something.
      - 
      - 
      - ``rebuild_10.rst``
+   * - ``rebuild-11``
+     - clean clone of ``a5b0f11`` (``scan_en`` tree by location, reset crossings listed for shift), empty build folder
+     - ``make final views THREADS=14`` in 130 minutes: ``scan_en`` tree 4, 32 and 512 buffers; routed -12.0 ps, ECO 72 nets, 0 router violations; 35 of 2,306 clock nets changed shape in routing
+     - +5.7
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 148,595 at placement
+     - 59.5% at placement
+     - ``rebuild_11.rst``
+   * - ``signoff-24``
+     - ``rebuild-11``'s final database, at ``a5b0f11``, ``--record``
+     - SIGNOFF PASS, 27 passed; ``scan_en`` in shift +6.19 ns at SS; project checks 7 of 8, check-clock-freeze failed (35 of 2,306)
+     - +5.9
+     - 0
+     - +3.7
+     - 
+     - 0
+     - 
+     - 62.3% placed
+     - ``rebuild_11.rst``

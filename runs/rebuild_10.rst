@@ -8,8 +8,7 @@ brought to ``b595362``, whose design, flow and constraint files equal
 ``2d929c4``'s. It is the first build with the voxel input change and with
 ``scan_en`` left free in the shift constraints. Its sign-off run
 ``signoff-23`` ended SIGNOFF FAIL on two checks that the shift constraints
-now reach, and the build was carried on from global routing as
-``rebuild-11``.
+now reach.
 
 Stages
 ------
@@ -91,8 +90,10 @@ input buffer and drives the 18,661 loads through a tree built by location:
 groups of 16 leaves and 4 BUFx16f over groups of 8 (``6db0387``). On
 placement estimates the last SE pin then came 1.2 ns after the pin. The
 shift mode has a ``[[crossing]]`` entry of scheme ``reset`` for both pins.
-Neither change touches the stages before global routing, so ``rebuild-11``
-took them up from ``rebuild-10``'s clock tree database.
+Neither change touches the stages before global routing. A first carry-on
+from ``rebuild-10``'s clock tree database ran to the post-route ECO and was
+cut off by a machine stop, with its build folder; ``rebuild-11`` then built
+the block again from a clean clone.
 
 The project checks of this ``make signoff`` ran on ``rebuild-10``'s final
 database while ``rebuild-11`` ran, and are not recorded.

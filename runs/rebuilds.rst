@@ -3,7 +3,7 @@ Clean rebuilds
 
 A clean rebuild runs ``make signoff`` in a fresh clone with an empty build
 folder, so that every database comes from the repository and the installed
-tools alone. Releases 1.0, 1.1 and 1.2 were signed off on the rebuilds below.
+tools alone. Releases 1.0, 1.1 and 1.2 were signed off on the rebuilds below, and release 1.3's build is the last of them.
 Each named rebuild has a record of its own with the tools' lines, and every
 run is listed in `Runs <README.rst>`_, where the earlier rebuilds
 ``rebuild-01`` to ``rebuild-03`` are found as well.
@@ -149,6 +149,18 @@ its record of 18 figures met.
 
 Record: `Clean build of release 1.2 (rebuild-09) <rebuild_09.rst>`_.
 
+rebuild-10 and rebuild-11: release 1.3
+--------------------------------------
+
+``rebuild-10`` built release 1.3's RTL with ``scan_en`` left free in the
+shift constraints, and its sign-off ended SIGNOFF FAIL on shift setup from
+``scan_en`` and on the reset crossings of the shift mode
+(`rebuild-10 <rebuild_10.rst>`_). ``rebuild-11``, a fresh clone of
+``a5b0f11`` with the ``scan_en`` tree built by location and those crossings
+listed, ended SIGNOFF PASS in ``signoff-24`` (``--record``), with seven of
+the eight project checks passing and check-clock-freeze failing
+(`rebuild-11 <rebuild_11.rst>`_). Release 1.3 is not released.
+
 Final databases
 ---------------
 
@@ -177,3 +189,5 @@ Final databases
      - ``57c624e7a81a949f2f806f0a72bc7d92b37a1a43d1d05715dda1d35b966f45fb``
    * - release 1.2 (``rebuild-09``, ``signoff-20``)
      - ``f1eb336a8004d6258ae300a9ffdb917f771dd354c73c20b543439f1dfb79cbb3``
+   * - release 1.3 build (``rebuild-11``, ``signoff-24``), not a release
+     - ``9101936cbd1c1451c0b51b6f3c0b3be31ba14173abc9e2110acc5ce771c6e804``

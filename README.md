@@ -12,11 +12,12 @@ software whether the last completed view clipped a result. The
 [integration notes](doc/integration.rst) and [design review](doc/design_review.rst)
 are in `doc/`.
 
-![Routed layout of release 1.2](runs/rebuild_09_layout.png)
+![Routed layout of the release 1.3 build](runs/rebuild_11_layout.png)
 
-Release 1.2's final database (`rebuild-09`): bank macros (dark) in mirrored
-pairs on the south edge, flip-flops in blue, logic in green. The die is
-395.28 x 98.82 um around a core of 378.0 x 94.5 um (4:1).
+The final database of release 1.3's clean build (`rebuild-11`): bank macros
+(dark) in mirrored pairs on the south edge, flip-flops in blue, logic in
+green, the 64 spare cell groups outlined in red. The die is 395.28 x 98.82
+um around a core of 378.0 x 94.5 um (4:1).
 
 ## Releases
 
@@ -48,37 +49,40 @@ sign-off configuration). Each figure names its run: `signoff-14` is release
 1.1's recorded sign-off, `signoff-20` release 1.2's on `rebuild-09`, and the
 project's checks ran in the same `make signoff`.
 
-| Target | Limit or goal | Release 1.1 | Release 1.2 | Release 1.3 development build |
+| Target | Limit or goal | Release 1.1 | Release 1.2 | Release 1.3 build (`rebuild-11`) |
 |---|---|---|---|---|
-| Setup at SS, both modes, 5% OCV | >= 0 | +10.7 ps | +6.2 ps (`signoff-20`) | +8.3 ps |
-| Hold at FF, both modes | >= 0 | +1.41 ps | +5.33 ps (`signoff-20`) | +5.31 ps |
+| Setup at SS, both modes, 5% OCV | >= 0 | +10.7 ps | +6.2 ps (`signoff-20`) | +5.9 ps |
+| Hold at FF, both modes | >= 0 | +1.41 ps | +5.33 ps (`signoff-20`) | +3.73 ps |
 | Port budgets 375, 420, 1,030 ps | as specified | met | met (`signoff-20`) | met |
-| Port registers from clock mean, SS | 46.9 ps (core_clk) | 28.2 ps | 33.7 ps (`signoff-20`) | 34.5 ps |
-| Clock-pin slew at TT | 60 ps | 43.6 ps | 37.6 ps (`signoff-20`) | 46.4 ps |
-| core_clk spread at SS | 120 ps | 113.1 ps | 96.6 ps (`rebuild-09`, clock check) | 87.6 ps (clock check) |
-| Macro taps ahead of slice registers, SS and FF | 10 to 40 ps | 16.2 to 31.4 ps (SS) | 18.3 to 34.7 ps, 12.8 to 25.0 ps (`rebuild-09`) | 21.0 to 34.9 ps, 14.7 to 28.1 ps |
+| Port registers from clock mean, SS | 46.9 ps (core_clk) | 28.2 ps | 33.7 ps (`signoff-20`) | 35.2 ps |
+| Clock-pin slew at TT | 60 ps | 43.6 ps | 37.6 ps (`signoff-20`) | 39.3 ps |
+| core_clk spread at SS | 120 ps | 113.1 ps | 96.6 ps (`rebuild-09`, clock check) | 82.9 ps (clock check) |
+| Macro taps ahead of slice registers, SS and FF | 10 to 40 ps | 16.2 to 31.4 ps (SS) | 18.3 to 34.7 ps, 12.8 to 25.0 ps (`rebuild-09`) | 19.0 to 31.4 ps, 15.8 to 25.4 ps |
 | Slew, capacitance, fanout, DRC, LVS, slices, feed points | clean | clean | clean (`signoff-20`, `rebuild-09`) | clean |
-| SLVT share | 25% | 4.09% | 2.74% (`rebuild-09`) | 2.39% |
-| Static IR drop at SS, the block's own | 3% | 2.13% at 103.7 mW | 2.09% at 100.7 mW (`signoff-20`) | 2.09% at 101.0 mW |
-| Die area; utilization at floorplan, placed | 39,062 um2; 54% | 39,061.6 um2; 54.30%, 66.45% | 39,061.6 um2; 54.15%, 62.57% (`rebuild-09`, `signoff-20`) | 39,061.6 um2; placed 63.00% |
-| Throughput, forward and back | 0.9 voxel/cycle | 0.946, 0.954 | 0.946, 0.954 (`signoff-20`) | bench passed (same RTL) |
+| SLVT share | 25% | 4.09% | 2.74% (`rebuild-09`) | 2.85% |
+| Static IR drop at SS, the block's own | 3% | 2.13% at 103.7 mW | 2.09% at 100.7 mW (`signoff-20`) | 2.09% at 101.1 mW |
+| Die area; utilization at floorplan, placed | 39,062 um2; 54% | 39,061.6 um2; 54.30%, 66.45% | 39,061.6 um2; 54.15%, 62.57% (`rebuild-09`, `signoff-20`) | 39,061.6 um2; 54.19%, 62.32% |
+| Throughput, forward and back | 0.9 voxel/cycle | 0.946, 0.954 | 0.946, 0.954 (`signoff-20`) | 0.946, 0.954 |
 | Bench items, gate-level runs | all pass | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 (`signoff-20`) | 16 of 16, 24 of 24 |
-| Line and branch coverage | 90% | 99.81%, 99.18% | 99.81%, 99.18% (`signoff-20`) | passed (same RTL and bench) |
+| Line and branch coverage | 90% | 99.81%, 99.18% | 99.81%, 99.18% (`signoff-20`) | 99.81%, 99.2% |
 | Mutants caught, all and control | 85%, 70% | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 (`signoff-20`) | 26 of 30, 18 of 20 |
 | Scan shift (nine chains), four-state reset, floorplan and scan | pass | pass | pass (`rebuild-09`) | pass |
-| Timing models against the block (`check-views`) | 10 ps | within 0.5 ps | within 0.8 ps; LEF pins equal release 1.1's (`rebuild-09`) | not run |
-| Cell area, sign-off's figure | goal: at most 20,700 um2 | 21,350.7 um2 | 19,966.6 um2 (`signoff-20`) | 20,120.7 um2 |
-| Power at SS on the workload | goal: at most 101.6 mW | 103.67 mW | 100.71 mW (`signoff-20`) | 101.02 mW |
-| Hold cells, by `make hold-cells` | goal: at most 7,800 | 15,787 (`baseline-1.1`) | 2,849 (`rebuild-09`) | 2,898 |
-| Gated core_clk registers at SS, mean and spread | spread well under 120 ps | 501.5 ps, 113.1 ps (`baseline-1.1`) | 441.8 ps, 78.9 ps; all registers 96.6 ps (`rebuild-09`) | not measured; all registers 87.6 ps |
-| Post-route ECO's nets | only nets of changed cells | 128,262 (`rebuild-07`) | 111, all of changed cells, no neighbour's, no clock net (`rebuild-09`) | 133, of changed cells |
+| Timing models against the block (`check-views`) | 10 ps | within 0.5 ps | within 0.8 ps; LEF pins equal release 1.1's (`rebuild-09`) | within 0.9 ps; LEF pins equal release 1.1's |
+| Cell area, sign-off's figure | goal: at most 20,700 um2 | 21,350.7 um2 | 19,966.6 um2 (`signoff-20`) | 19,875.9 um2 |
+| Power at SS on the workload | goal: at most 101.6 mW | 103.67 mW | 100.71 mW (`signoff-20`) | 101.14 mW |
+| Hold cells, by `make hold-cells` | goal: at most 7,800 | 15,787 (`baseline-1.1`) | 2,849 (`rebuild-09`) | 2,307 |
+| Gated core_clk registers at SS, mean and spread | spread well under 120 ps | 501.5 ps, 113.1 ps (`baseline-1.1`) | 441.8 ps, 78.9 ps; all registers 96.6 ps (`rebuild-09`) | 403.9 ps, 77.1 ps; all registers 82.9 ps |
+| Post-route ECO's nets | only nets of changed cells | 128,262 (`rebuild-07`) | 111, all of changed cells, no neighbour's, no clock net (`rebuild-09`) | 72, all of changed cells, no neighbour's, no clock net |
 | ECO repeats from one routed database | equal databases | no (`eco-09`) | yes at 14 threads (`eco-12`, on `rebuild-08`) | not run |
 | Spare plan: 64 groups of 16, reach, ties, chains | 30 um, 24 loads | none | none | met: 24.19 um, 12 to 17 loads |
-| Clock nets changed after the trim, by shape | none | not measured | 48 of 2,326 (`rebuild-09`) | 45 of 2,388 (missed) |
+| Clock nets changed after the trim, by shape | none | not measured | 48 of 2,326 (`rebuild-09`) | 35 of 2,306 (missed) |
+| `scan_en` to SE pins and clock gate test enables in shift, 3 ns budget | >= 0 at SS and FF | not timed | not timed | setup +6.19 ns at SS, 0.52 ns from the pin to the worst path's load; hold met (the mode's worst hold, +3.73 ps, is on another port) |
 
 The figures of release 1.1 come from `signoff-14` unless a run is named.
-The last column is release 1.3's development build `dev-13` and its
-sign-off run `signoff-22` (SIGNOFF PASS, not recorded), not a release.
+The last column is release 1.3's clean build `rebuild-11` and its recorded
+sign-off run `signoff-24` (SIGNOFF PASS), with the project's checks and the
+reports named in the first column on the same final database; it is not a
+release.
 The insertion delays of both releases, for a chip that balances its tree
 to the block, are in the integration notes, section Release 1.2.
 
@@ -87,21 +91,25 @@ to the block, are in the integration notes, section Release 1.2.
 Releases 1.0 and 1.1 are signed off; their known weaknesses stay listed in
 [Releases 1.0 and 1.1](runs/releases.rst).
 
-Release 1.3 is in progress and not released. It adds 64 groups of spare
-cells to the base layers, so that a later functional fix can be made in the
-metal and via layers alone (integration notes, section Release 1.3). The
-spare step, its protection in every later stage, the floorplan check's
-spare items with their bad inputs, and `make spares` are in the flow and in
-CI (`ci: 11 passed, 0 failed` at `aeb106b`, fresh clone, empty `HOME`,
-791 s). The development build `dev-13` carried them to a final database on
-which `signoff-22` ended SIGNOFF PASS (29 checks, not recorded) and the
-seven project checks passed ([spare cells](runs/spares.rst)). Open for
-release 1.3:
+Release 1.3 is built clean and signed off by the command, but not
+released, since one project check fails. It adds 64 groups of spare cells
+to the base layers, so that a later functional fix can be made in the metal
+and via layers alone, drops a voxel beat that carries `vin_tlast` but that
+no header announced without ending the view, and times `scan_en` in scan
+shift (integration notes, section Release 1.3; [spare cells](runs/spares.rst)).
+`make signoff THREADS=14
+SIGNOFF_FLAGS=--record` in a fresh clone of `a5b0f11` with an empty build
+folder (`rebuild-11`, [record](runs/rebuild_11.rst)) ended SIGNOFF PASS in
+`signoff-24` (27 checks), and its figures are in `runs/signoff.csv`. Seven
+of the eight project checks passed; `check-clock-freeze` failed. Every
+other target above is met. The figures of the last column come from that
+build; the commit that records them changes no design, flow or constraint
+file. Open for release 1.3:
 
-- The clean `make signoff` with `--record` and the `--release` run are not done, so release 1.3 has no commit or final DEF in the release table.
-- Clock nets are not held after the trim: `dev-13` changed 45 of 2,388 by shape (`make check-clock-freeze`, listed in `tb/pending`). Routing with the clock nets held (`HOLD_CLOCK_NETS=1`) did not converge in `freeze-01` and `freeze-02`, since clock wires from the clock routing stage cover the only access of some signal pins ([clock freeze](runs/clock_freeze.rst)).
-- The routing stage as merged (the clock shape count) has not yet run to a routed database, since `dev-13` routed with the scripts of `b177f7b`. The ECO as merged ran on `dev-13`'s routed database (`dev-14`) with `dev-13`'s figures, 0 router violations and 2 clock nets changed.
-- The ECO was not run twice on release 1.3's routed database, and check-views and the clock branch figures were not run on `dev-13`.
+- Clock nets are not held after the trim: in `rebuild-11` signal routing changed 35 of 2,306 by shape (`make check-clock-freeze`, a listed miss in `tb/pending`). Routing with the clock nets held (`HOLD_CLOCK_NETS=1`) did not converge in `freeze-01` and `freeze-02`, since clock wires from the clock routing stage cover the only access of some signal pins ([clock freeze](runs/clock_freeze.rst)). The final taps (19.0 to 31.4 ps at SS) stay inside 10 to 40 ps.
+- The `--release` run is not done, so release 1.3 has no row in the release table.
+- The ECO was not run twice on release 1.3's routed database.
+- Hold at FF is met by 3.73 ps, on the port path from `wload_tdata[32]`, less than release 1.2's 5.33 ps.
 
 Release 1.2 is signed off: `make signoff THREADS=14 SIGNOFF_FLAGS=--record`
 from a clean checkout with an empty build folder (`rebuild-09`) ended
