@@ -104,7 +104,8 @@ folder (`rebuild-11`, [record](runs/rebuild_11.rst)) ended SIGNOFF PASS in
 of the eight project checks passed; `check-clock-freeze` failed. Every
 other target above is met. The figures of the last column come from that
 build; the commit that records them changes no design, flow or constraint
-file. Open for release 1.3:
+file. CI ended `ci: 11 passed, 0 failed` at `5e6186d` in a fresh clone with
+an empty `HOME` (1,091 s). Open for release 1.3:
 
 - Clock nets are not held after the trim: in `rebuild-11` signal routing changed 35 of 2,306 by shape (`make check-clock-freeze`, a listed miss in `tb/pending`). Routing with the clock nets held (`HOLD_CLOCK_NETS=1`) did not converge in `freeze-01` and `freeze-02`, since clock wires from the clock routing stage cover the only access of some signal pins ([clock freeze](runs/clock_freeze.rst)). The final taps (19.0 to 31.4 ps at SS) stay inside 10 to 40 ps.
 - The `--release` run is not done, so release 1.3 has no row in the release table.
@@ -127,7 +128,7 @@ empty `HOME` (713 s). These weaknesses are known:
 - The Vt recovery took its 50 ps round back whole, as four paths fell under its margin.
 - All core_clk registers spread over 96.6 ps at SS, under 120 ps but not well under it; the ungated registers come about 15 ps early.
 - A voxel beat that carries `vin_tlast` but that no header announced closes `vin_`, and the view never completes until a core reset. Release 1.3's RTL drops such a beat and goes on (integration notes, section Release 1.3).
-- `scan_en` is not timed in scan shift, since the shift constraints hold it at 1. Placement's fanout repair strings its loads on chains of buffers, which in `rebuild-10`, the same flow on release 1.3's RTL, reached the last SE pin 10 ns after the pin at SS, 3.1 ns beyond the shift budget.
+- `scan_en` is not timed in scan shift, since the shift constraints hold it at 1. Placement's fanout repair strings its loads on chains of buffers, which in `rebuild-10`, the same flow on release 1.3's RTL, reached the last SE pin 10 ns after the pin at SS, 3.1 ns beyond the shift budget. Release 1.3 builds the `scan_en` tree by location at global routing, and its shift timing passes (`signoff-24`).
 - The timing models hold input OCV as one constant a pin, with no TT or shift-mode model, and the bank macro has a typical view only.
 - Four of 30 mutants survive, argued equivalent at the ports but not proved.
 - `duplicates` lists repeated line runs that are not reviewed one by one.
