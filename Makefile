@@ -8,8 +8,10 @@ SDC_FILE ?= constraints/$(DESIGN).flow.sdc
 SDC_SOURCES := $(wildcard constraints/$(DESIGN).*.sdc)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# HOLD_CLOCK_NETS=1 routes signal nets with the clock nets held (runs/clock_freeze.rst)
+# HOLD_CLOCK_NETS=1 routes the signal nets anew with the clock nets held as special nets in a
+# session of their own, and ECO_HOLD_CLOCK_NETS does so for the ECO alone (runs/clock_freeze.rst)
 HOLD_CLOCK_NETS ?= 0
+ECO_HOLD_CLOCK_NETS ?= $(HOLD_CLOCK_NETS)
 export DESIGN BUILD_DIR THREADS SDC_FILE RTL_FILES HOLD_CLOCK_NETS
 export FOOTPRINT_COLUMNS := $(F)
 
@@ -149,9 +151,9 @@ $(BUILD_DIR)/7_1_global_route.odb: $(STAMPS)/global_route.sum
 	@echo "Global routing"
 	$(OPENROAD) flow/global_route.tcl > $(LOGS)/7_1_global_route.log 2>&1 || { tail -20 $(LOGS)/7_1_global_route.log; exit 1; }
 
-# Clock routing
+# Clock routing, with the signal nets routed around the clock wires and set aside for the routing stage
 $(STAMPS)/clock_route.sum: $(BUILD_DIR)/7_1_global_route.odb FORCE
-	$(call checksum,,$(BUILD_DIR)/7_1_global_route.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/clock_route.tcl)
+	$(call checksum,,$(BUILD_DIR)/7_1_global_route.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/wires.tcl flow/clock_route.tcl)
 
 $(BUILD_DIR)/7_1_clock_wires.odb: $(STAMPS)/clock_route.sum
 	@echo "Clock routing"
@@ -169,7 +171,7 @@ $(BUILD_DIR)/7_1_clock_route.odb: $(STAMPS)/clock_trim.sum
 
 # Detailed routing
 $(STAMPS)/route.sum: $(BUILD_DIR)/7_1_clock_route.odb FORCE
-	$(call checksum,HOLD_CLOCK_NETS=$(HOLD_CLOCK_NETS),$(BUILD_DIR)/7_1_clock_route.odb $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/wires.tcl flow/held_route.tcl flow/detail_route.tcl)
+	$(call checksum,HOLD_CLOCK_NETS=$(HOLD_CLOCK_NETS),$(BUILD_DIR)/7_1_clock_route.odb $(BUILD_DIR)/7_1_signal_wires.odb $(BUILD_DIR)/7_1_signal_wires.guide $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/wires.tcl flow/held_route.tcl flow/detail_route.tcl)
 
 $(BUILD_DIR)/7_route.odb: $(STAMPS)/route.sum
 	@echo "Detailed routing"
@@ -177,11 +179,11 @@ $(BUILD_DIR)/7_route.odb: $(STAMPS)/route.sum
 
 # Timing ECO on the routed database
 $(STAMPS)/eco.sum: $(BUILD_DIR)/7_route.odb FORCE
-	$(call checksum,HOLD_CLOCK_NETS=$(HOLD_CLOCK_NETS),$(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/wires.tcl flow/held_route.tcl flow/eco.tcl)
+	$(call checksum,HOLD_CLOCK_NETS=$(ECO_HOLD_CLOCK_NETS),$(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef $(SDC_SOURCES) flow/setup.tcl flow/wire_rc.tcl flow/wires.tcl flow/held_route.tcl flow/eco.tcl)
 
 $(BUILD_DIR)/7_2_eco.odb: $(STAMPS)/eco.sum
 	@echo "Timing ECO"
-	ECO_LOG=$(LOGS)/7_2_eco.log $(OPENROAD) flow/eco.tcl > $(LOGS)/7_2_eco.log 2>&1 || { tail -20 $(LOGS)/7_2_eco.log; exit 1; }
+	HOLD_CLOCK_NETS=$(ECO_HOLD_CLOCK_NETS) ECO_LOG=$(LOGS)/7_2_eco.log $(OPENROAD) flow/eco.tcl > $(LOGS)/7_2_eco.log 2>&1 || { tail -20 $(LOGS)/7_2_eco.log; exit 1; }
 	@cat $(REPORTS)/7_2_eco_summary.txt
 
 # Setup trim by Vt swaps on the routed ECO

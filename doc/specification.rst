@@ -456,9 +456,12 @@ half of M2, which carries the cells' pin access and the rails' vias, 30% of
 M3 and 15% of the layers above, and every row is filled with fill and decap
 cells before detailed routing.
 
-The clock nets are routed before any signal net. The clock trim stage then
-adjusts the tree on those routed wires, while the signal nets are still
-unrouted and the clock arrivals are exact:
+The clock nets are routed before any signal net. The clock routing stage
+then routes every signal net around them, with the clock wires free to give
+way where a signal pin has no other access, keeps the clock wires that this
+routing leaves and sets the signal wires and their guides aside. The clock
+trim stage then adjusts the tree on the routed clock wires, while the signal
+nets are unrouted and the clock arrivals are exact:
 
 - Each port register that arrives more than 4% of its clock's period after
   the clock's mean at SS (37.5 ps on ``core_clk``) has up to three clock
@@ -466,6 +469,11 @@ unrouted and the clock arrivals are exact:
 - Each macro tap that leads its slice registers by more than 38 ps at SS
   gets the delay cell that brings its SS lead nearest 30 ps, with its FF lead
   kept at 15 ps or more.
+
+The routing stage gives back the set-aside wire of every signal net whose
+cells are as they were, routes the nets of trimmed cells, and mends any
+violation; from the trim on, a clock net keeps its wires to the final
+database, which ``make check-clock-freeze`` compares shape by shape.
 
 Timing left after signal routing is closed by an ECO on the routed database,
 with the routing stage's parasitics, which runs these steps in order:

@@ -12,25 +12,30 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Record the shapes of the routed clock wires
 set clock_shapes [clock_wire_shapes $block]
 
-# Route the signal nets globally again, with the layer adjustments of global routing
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.15
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_route_congestion.rpt
-step_done "Global routing"
-
 # Route in detail
-# With HOLD_CLOCK_NETS=1 the signal nets are routed in a session of their own with the clock nets
-# held as special nets. That method leaves M2 shorts where clock wires cover signal pins
-# (freeze-01), so by default every net is routed here, as in release 1.2, and the clock nets
-# that moved are counted.
+# The clock routing stage routed every signal net around the clock wires that it kept
+# (7_1_signal_wires.odb), and the trim has changed no clock wire since except on the cells that it
+# trimmed. Each signal net whose pins are as they were there takes that stage's wire, every net
+# takes that stage's guides, and the router then routes the nets left without a wire and mends
+# any violation; the clock nets that it moves are counted. With HOLD_CLOCK_NETS=1 the signal nets
+# are routed anew instead, along new global routes, in a session of their own with the clock nets
+# held as special nets (runs/clock_freeze.rst: that session leaves markers against the held wires).
 if {[hold_clock_nets]} {
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.3
+  set_global_routing_layer_adjustment M4-M7 0.15
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_route_congestion.rpt
+  step_done "Global routing"
   set routing [route_held route]
   set violations_routed [dict get $routing violations_routed]
   set violations_left [dict get $routing violations_left]
   set repair_nets [dict get $routing repair_nets]
   step_done "Detailed routing"
 } else {
+  read_guides $build_dir/7_1_signal_wires.guide
+  lassign [take_routed_wires $block $build_dir/7_1_signal_wires.odb] taken left
+  puts "Signal nets with the clock routing stage's wires: $taken, left to route: $left"
+  step_done "Signal wires taken"
   detailed_route -output_drc $report_dir/7_route_drc.rpt \
     -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
   step_done "Detailed routing"

@@ -188,9 +188,9 @@ check_placement -verbose
 global_connect
 
 # Route the touched nets
-# With HOLD_CLOCK_NETS=1 they are routed in a session of their own with the clock nets held as
-# special nets. That method is not yet converging (freeze-01, freeze-02), so by default every net
-# is routed in this session, as in release 1.2, and the clock nets that moved are counted.
+# Every net is routed in this session, and the clock nets that moved are counted. With
+# HOLD_CLOCK_NETS=1 the touched nets are routed in a session of their own with the clock nets held
+# as special nets, which did not converge (freeze-02).
 set clock_shapes [clock_wire_shapes $block]
 if {[hold_clock_nets]} {
   set routing [route_held eco]

@@ -292,3 +292,43 @@ proc eco_route {report} {
     puts "No access to $pin_name: stripped [dict size $freed] nets of the cells beside it"
   }
 }
+
+# Return the pins of a net as text: each cell pin with its master, place and orientation, and
+# each port
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+# Give each signal net of a block the wire of its namesake in a routed database, where its pins
+# are as they were there; returns the counts of nets that took a wire and of signal nets left
+# without one. Clock, supply and special nets are left as they are.
+proc take_routed_wires {block file} {
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $file
+  set routed_block [[$routed getChip] getBlock]
+  set taken 0
+  set left 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch {CLOCK POWER GROUND} [$net getSigType]] >= 0} {
+      continue
+    }
+    set source [$routed_block findNet [$net getName]]
+    if {$source ne "NULL" && [$source getWire] ne "NULL" && [net_pins $source] eq [net_pins $net]} {
+      copy_wire $source $net
+      incr taken
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr left
+    }
+  }
+  odb::dbDatabase_destroy $routed
+  return [list $taken $left]
+}
