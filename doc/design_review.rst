@@ -497,14 +497,18 @@ changed the plan.
        obstructions of the database.
      - high
      - Every net that the trim strips is routed again in the trim stage,
-       signal routing and the ECO route with the clock nets held as
-       special nets in a DEF session that adds the V1 obstructions, and a
-       script compares each clock net's shapes between the trim database
-       and the final one.
-     - ``freeze-01``, ``freeze-02``: held routing did not converge (32 M2
-       shorts at signal pins under clock wires); ``make check-clock-freeze``
-       on ``rebuild-11``: 35 of 2,306 clock nets changed. Open, listed in
-       ``tb/pending``.
+       and a script compares each clock net's shapes between the trim
+       database and the final one. Held routing in a DEF session left
+       markers at signal pins under held clock wires, so the clock routing
+       stage routes the signal nets once around the clock wires, which
+       give way at signal pins, and sets the signal wires aside; the
+       routing stage gives them back and routes only what the trim
+       changed, in its own session, as the ECO does.
+     - ``freeze-01``, ``freeze-03``: held routing left 32 M2 shorts, then 9
+       end-of-line markers at one pin; ``make check-clock-freeze`` on
+       ``rebuild-11``: 35 of 2,306 clock nets changed. ``freeze-04`` and
+       ``signoff-25``: 0 of 2,306 changed in routing and in the ECO,
+       check-clock-freeze passed, SIGNOFF PASS.
    * - S3
      - A spare flop at a chain end breaks the port skew
      - The first and last flop of a chain are port registers, held within

@@ -350,7 +350,10 @@ carries ``vin_tlast`` but that no header announced is dropped and ends
 nothing, so the view goes on to the announced beat that carries
 ``vin_tlast`` (Erding-SFP interface, section Voxel stream). In release 1.2
 such a beat closed ``vin_`` and the view never completed. The shift
-constraints time ``scan_en`` as an input (section Scan).
+constraints time ``scan_en`` as an input (section Scan). Every clock net
+keeps, from the clock trim to the final database, the wires on which its
+macro taps and port-register clock drivers were trimmed (``make
+check-clock-freeze`` on ``freeze-04``: 0 of 2,306 clock nets changed).
 
 Each group holds 16 RVT cells: two INVx1, one INVx3, two NAND2x1, two
 NOR2x1, one each of AOI22x1, OAI22x1, AO22x1, XOR2x1 and XNOR2x1, two SDFHx1
@@ -411,7 +414,10 @@ its release run ``signoff-16`` on the ECO of the clean rebuild ``rebuild-07``
 final database of the clean rebuild ``rebuild-09`` and its release run on
 the same database (section Release 1.2). Release 1.3's figures come from
 ``signoff-24`` and the reports on the final database of its clean build
-``rebuild-11`` (section Release 1.3); release 1.3 is not released.
+``rebuild-11``, and from ``signoff-25`` and the same reports on
+``freeze-04``, which ran the stages from clock routing on again with the
+clock wires kept from the trim and wrote the same final DEF (section
+Release 1.3); release 1.3 is not released.
 
 .. list-table::
    :header-rows: 1

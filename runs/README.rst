@@ -1014,3 +1014,36 @@ that decided something.
      - 
      - 62.3% placed
      - ``rebuild_11.rst``
+   * - ``freeze-03``
+     - ``rebuild-11``'s build folder from clock routing on, with an uncommitted clock routing stage that routes the signal nets once, and held signal routing
+     - detailed routing, stopped: the held session left 9 ``Lef58EolKeepOut`` markers at one MAJx2 pin against a held clock wire after two repair rounds; the ECO not run
+     - 
+     - 
+     - 
+     - 
+     - 9
+     - 
+     - 
+     - ``clock_freeze.rst``
+   * - ``freeze-04``
+     - ``rebuild-11``'s build folder from clock routing on, flow of ``2e7a678`` (signal wires set aside in clock routing and given back)
+     - ``make final views THREADS=14``, 76 minutes from clock routing: 35 clock nets gave way in clock routing, 150,355 signal nets took their wires, 0 router violations, 0 of 2,306 clock nets changed in routing and in the ECO (72 nets); final DEF equal to ``rebuild-11``'s
+     - +5.7
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 
+     - 
+     - ``freeze_04.rst``
+   * - ``signoff-25``
+     - ``freeze-04``'s final database, at ``2e7a678``, ``--record``
+     - SIGNOFF PASS, 27 passed, figures equal to ``signoff-24``'s; project checks 8 of 8, check-clock-freeze passed (0 of 2,306 changed)
+     - +5.9
+     - 0
+     - +3.7
+     - 
+     - 0
+     - 
+     - 62.3% placed
+     - ``freeze_04.rst``

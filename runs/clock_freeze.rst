@@ -1,5 +1,5 @@
-Clock wires held from the trim (freeze-01, freeze-02)
-=====================================================
+Clock wires held from the trim (freeze-01 to freeze-04)
+=======================================================
 
 Release 1.3 keeps the clock wires of the trim stage to the final database.
 The trim stage routes again the clock nets of the cells that it trims and
@@ -180,25 +180,123 @@ signal net got a wire. The two tap nets took new shapes, the two leaf nets
 that feed the buffers got their old shapes back, and the other 2,322 clock
 nets kept theirs (12 min 34 s, 3.5 GB).
 
-Not checked
------------
+Not checked in freeze-01 and freeze-02
+--------------------------------------
 
 No database of the held flow exists beyond ``7_1_clock_route.odb``, so the
 routing stage's and the ECO's clock checks, their written databases and the
 routed setup and hold after the ECO are not checked on a finished run.
 
+freeze-03: held routing after clock wires that gave way
+-------------------------------------------------------
+
+``freeze-03`` ran ``make final views THREADS=14`` in a copy of
+``rebuild-11``'s build folder (every stage through global routing equal by
+content), with a clock routing stage that routes every signal net once after
+the clock nets, with the clock wires free to give way, keeps the clock wires
+that this leaves and removes the signal wires and guides again, and with
+signal routing held (``HOLD_CLOCK_NETS=1``). Those scripts were a working
+state on ``661a8a1`` that was not committed: its clock routing stage is
+``2e7a678``'s without the set-aside routing, and its routing stage is
+``661a8a1``'s held session.
+
+The clock routing stage routed the clock nets in 958 s and the signal nets
+in 1,602 s with 0 violations; that routing changed 35 of the 2,306 clock
+nets. Its clock wires are those of ``rebuild-11``'s ``7_route.odb``:
+``flow/compare_clock_wires.tcl`` between that database and ``freeze-03``'s
+trim database gave "Clock nets compared: 2306, changed: 0, missing: 0".
+The trim changed no cell (taps 12.7 to 25.7 ps ahead at SS).
+
+The held routing session then converged everywhere but at one pin:
+
+.. code-block:: text
+
+   Clock nets held as special nets: 2306
+   violations by iteration: 21,104, 2,330, 1,257, 70, 16, 15, 15, 1 ... 3 after the 64th
+   Detailed routing done in 1389 s
+   Route repair round 2: 9 violations left
+   Router violations: 3, left after repair: 9, nets routed again: 2
+
+Every marker is a ``Lef58EolKeepOut`` on M2 at (89.663, 48.096) to
+(89.689, 48.114) um between the signal net ``_040731_`` and the held clock
+net ``core_branch_28_net``. ``_040731_`` is driven by the ``Y`` pin of a
+MAJx2 whose M1 ends 22 nm west of that clock net's M2 stub (89.698 to
+89.721 um, on ``core_leaf_16``'s input). In ``rebuild-11``, with the same
+clock wires as ordinary nets, the router reached that pin with a VIA12 at
+(89.649, 48.105) and its M2 to the west, clear of the stub. The held
+session, where the stub is a special wire, did not find that access in 64
+iterations and two repair rounds. The stage was stopped after routing; the
+ECO was not run on it. Signal routing that starts anew beside held clock
+wires is therefore not used: the wires of the clock routing stage's own
+signal routing, legal beside exactly the clock wires that are kept, are
+set aside and given back instead (``freeze-04``).
+
+freeze-04: the signal wires of the clock routing stage given back
+-----------------------------------------------------------------
+
+``freeze-04`` ran ``make final views THREADS=14`` with the flow scripts and
+Makefile of ``2e7a678`` in the same build folder, from the clock routing
+stage on; every stage before it kept ``rebuild-11``'s
+databases by content. The clock routing stage routes the clock nets, then
+every signal net with the clock wires free to give way, writes that whole
+routing and its guides (``7_1_signal_wires.odb``, ``.guide``) and strips the
+signal nets again before it writes ``7_1_clock_wires.odb`` and extracts it.
+The routing stage reads the trim database, reads the set-aside guides,
+copies the set-aside wire of each signal net whose pins (cell, master,
+place and orientation of each) are as they were, and runs the detailed
+router in its own session on the result, with route repair. The ECO routes
+in its own session (``HOLD_CLOCK_NETS=0``), as in ``rebuild-11``.
+
+.. code-block:: text
+
+   Clock routing done in 654 s
+   Signal routing done in 1261 s
+   Clock nets with changed wires after signal routing in the clock routing stage: 35 of 2306
+   Signal nets whose wires were removed again: 150355
+   Trimmed cells: 0, clock wires stripped: 0, clock nets to route: 0
+   Signal nets with the clock routing stage's wires: 150355, left to route: 0
+   Detailed routing done in 595 s
+   Router violations: 0, left after repair: 0, nets routed again: 0
+   Clock nets with changed wires after signal routing: 0 of 2306
+   Clock nets with changed wires after the ECO's routing: 0 of 2306
+
+The ECO gave ``rebuild-11``'s figures (72 nets, no neighbour's, SS setup
+-12.0 to +5.7 ps, FF hold +2.4 to +5.0 ps, 0 router violations), the Vt trim
+16,701 swaps and a spread of 82.9 ps, and ``final.def`` has
+``rebuild-11``'s SHA-256 (``9101936c...``): the clock routing stage's
+signal routing repeats ``rebuild-11``'s routing stage exactly at 14 threads,
+so the layout is the same and only the trim database, which now holds the
+clock wires that the signal nets left, differs. The stages from clock
+routing to the views took 76 minutes (clock routing 33, trim 1.5, routing
+12.5, ECO 18, Vt trim 5.5, final database and views 6); the routing stage
+peaked at 23.3 GB and the clock routing stage at 24.0 GB.
+
+Before ``freeze-04`` the copy alone was run on ``freeze-03``'s trim
+database with ``rebuild-11``'s routed wires and guides at one thread:
+150,355 signal nets took their wires in 71 s, 0 were left, no clock net
+changed, and ``design_is_routed`` held.
+
+The sign-off of ``freeze-04`` is ``signoff-25`` (`freeze-04 <freeze_04.rst>`_).
+
 Routing as built
 ----------------
 
-Since neither run converged, the routing stage and the ECO route every net
-in their own session by default, as in release 1.2, and print the count of
-clock nets whose shapes changed from the trim database ("Clock nets with
-changed wires after signal routing"). ``HOLD_CLOCK_NETS=1`` selects the held
-method above, and the stage then fails on any changed clock net. The trim
-stage's routing of stripped clock nets and its open-net check stay in the
-flow. The next attempt must change the clock routing stage so that clock M2
-leaves the signal pins' access free, and is judged at the signal routing
-stage first.
+The clock routing stage routes the clock nets and then the signal nets, and
+keeps the clock wires that the signal routing leaves; the routing stage
+gives back the signal wires of that stage, routes only what the trim
+changed, and counts the clock nets whose shapes changed ("Clock nets with
+changed wires after signal routing"), as the ECO does for its routing.
+``make check-clock-freeze`` compares every clock net's shapes between the
+trim database and ``final.odb`` and is one of the project checks of ``make
+signoff``. ``HOLD_CLOCK_NETS=1`` routes the signal nets anew in the held
+session instead (``freeze-03``: 9 markers left), and ``ECO_HOLD_CLOCK_NETS``
+sets the ECO's routing alone. The trim stage's routing of stripped clock
+nets still runs in the held session; neither ``rebuild-11`` nor
+``freeze-04`` trimmed a cell, so that routing was run only in the
+trim-routing run above.
+Where the trim changes a cell, the routing stage routes that cell's signal
+nets beside clock wires that did not give way to them; no run has had such a
+net yet.
 
 ``dev-14`` ran the ECO as merged (default routing, the clock shape count
 and the access retry shared with the held session) on ``dev-13``'s routed

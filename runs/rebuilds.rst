@@ -159,7 +159,13 @@ shift constraints, and its sign-off ended SIGNOFF FAIL on shift setup from
 ``a5b0f11`` with the ``scan_en`` tree built by location and those crossings
 listed, ended SIGNOFF PASS in ``signoff-24`` (``--record``), with seven of
 the eight project checks passing and check-clock-freeze failing
-(`rebuild-11 <rebuild_11.rst>`_). Release 1.3 is not released.
+(`rebuild-11 <rebuild_11.rst>`_). ``freeze-04`` then ran the stages from
+clock routing on in ``rebuild-11``'s build folder with the flow of
+``2e7a678``, whose clock routing stage sets the signal routing aside for the
+routing stage; it wrote ``rebuild-11``'s final DEF again, and
+``signoff-25`` (``--record``) ended SIGNOFF PASS with all eight project
+checks passing (`freeze-04 <freeze_04.rst>`_). ``freeze-04`` is not a clean
+build from an empty folder, and release 1.3 is not released.
 
 Final databases
 ---------------
@@ -189,5 +195,5 @@ Final databases
      - ``57c624e7a81a949f2f806f0a72bc7d92b37a1a43d1d05715dda1d35b966f45fb``
    * - release 1.2 (``rebuild-09``, ``signoff-20``)
      - ``f1eb336a8004d6258ae300a9ffdb917f771dd354c73c20b543439f1dfb79cbb3``
-   * - release 1.3 build (``rebuild-11``, ``signoff-24``), not a release
+   * - release 1.3 build (``rebuild-11``, ``signoff-24``; ``freeze-04``, ``signoff-25``), not a release
      - ``9101936cbd1c1451c0b51b6f3c0b3be31ba14173abc9e2110acc5ce771c6e804``

@@ -14,7 +14,7 @@ are in `doc/`.
 
 ![Routed layout of the release 1.3 build](runs/rebuild_11_layout.png)
 
-The final database of release 1.3's clean build (`rebuild-11`): bank macros
+The final database of release 1.3's build `freeze-04`, whose DEF is that of the clean build `rebuild-11`: bank macros
 (dark) in mirrored pairs on the south edge, flip-flops in blue, logic in
 green, the 64 spare cell groups outlined in red. The die is 395.28 x 98.82
 um around a core of 378.0 x 94.5 um (4:1).
@@ -49,7 +49,7 @@ sign-off configuration). Each figure names its run: `signoff-14` is release
 1.1's recorded sign-off, `signoff-20` release 1.2's on `rebuild-09`, and the
 project's checks ran in the same `make signoff`.
 
-| Target | Limit or goal | Release 1.1 | Release 1.2 | Release 1.3 build (`rebuild-11`) |
+| Target | Limit or goal | Release 1.1 | Release 1.2 | Release 1.3 build (`freeze-04`) |
 |---|---|---|---|---|
 | Setup at SS, both modes, 5% OCV | >= 0 | +10.7 ps | +6.2 ps (`signoff-20`) | +5.9 ps |
 | Hold at FF, both modes | >= 0 | +1.41 ps | +5.33 ps (`signoff-20`) | +3.73 ps |
@@ -75,14 +75,18 @@ project's checks ran in the same `make signoff`.
 | Post-route ECO's nets | only nets of changed cells | 128,262 (`rebuild-07`) | 111, all of changed cells, no neighbour's, no clock net (`rebuild-09`) | 72, all of changed cells, no neighbour's, no clock net |
 | ECO repeats from one routed database | equal databases | no (`eco-09`) | yes at 14 threads (`eco-12`, on `rebuild-08`) | not run |
 | Spare plan: 64 groups of 16, reach, ties, chains | 30 um, 24 loads | none | none | met: 24.19 um, 12 to 17 loads |
-| Clock nets changed after the trim, by shape | none | not measured | 48 of 2,326 (`rebuild-09`) | 35 of 2,306 (missed) |
+| Clock nets changed after the trim, by shape | none | not measured | 48 of 2,326 (`rebuild-09`) | none of 2,306 |
 | `scan_en` to SE pins and clock gate test enables in shift, 3 ns budget | >= 0 at SS and FF | not timed | not timed | setup +6.19 ns at SS, 0.52 ns from the pin to the worst path's load; hold met (the mode's worst hold, +3.73 ps, is on another port) |
 
 The figures of release 1.1 come from `signoff-14` unless a run is named.
-The last column is release 1.3's clean build `rebuild-11` and its recorded
-sign-off run `signoff-24` (SIGNOFF PASS), with the project's checks and the
-reports named in the first column on the same final database; it is not a
-release.
+The last column is release 1.3's build `freeze-04` and its recorded
+sign-off run `signoff-25` (SIGNOFF PASS), with the project's checks in the
+same `make signoff`. `freeze-04` ran the stages from clock routing on at
+`2e7a678` in the build folder of the clean build `rebuild-11`, whose
+earlier stages it kept by content, and wrote `rebuild-11`'s final DEF byte
+for byte; the hold cell, power breakdown, spare, clock branch and view
+figures are `make` reports on that final database after `signoff-25`, and
+equal those on `rebuild-11`'s. It is not a release.
 The insertion delays of both releases, for a chip that balances its tree
 to the block, are in the integration notes, section Release 1.2.
 
@@ -91,26 +95,28 @@ to the block, are in the integration notes, section Release 1.2.
 Releases 1.0 and 1.1 are signed off; their known weaknesses stay listed in
 [Releases 1.0 and 1.1](runs/releases.rst).
 
-Release 1.3 is built clean and signed off by the command, but not
-released, since one project check fails. It adds 64 groups of spare cells
+Release 1.3 is signed off by the command with every project check passing,
+but not released. It adds 64 groups of spare cells
 to the base layers, so that a later functional fix can be made in the metal
 and via layers alone, drops a voxel beat that carries `vin_tlast` but that
-no header announced without ending the view, and times `scan_en` in scan
-shift (integration notes, section Release 1.3; [spare cells](runs/spares.rst)).
-`make signoff THREADS=14
-SIGNOFF_FLAGS=--record` in a fresh clone of `a5b0f11` with an empty build
-folder (`rebuild-11`, [record](runs/rebuild_11.rst)) ended SIGNOFF PASS in
-`signoff-24` (27 checks), and its figures are in `runs/signoff.csv`. Seven
-of the eight project checks passed; `check-clock-freeze` failed. Every
-other target above is met. The figures of the last column come from that
-build; the commit that records them changes no design, flow or constraint
-file. CI ended `ci: 11 passed, 0 failed` at `5e6186d` in a fresh clone with
-an empty `HOME` (1,091 s). Open for release 1.3:
+no header announced without ending the view, times `scan_en` in scan
+shift, and keeps every clock net's wires from the trim to the final
+database (integration notes, section Release 1.3; [spare cells](runs/spares.rst);
+[clock freeze](runs/clock_freeze.rst)). The clock routing stage routes the
+signal nets once around the clock wires and sets them aside, so that clock
+wires give way at signal pins before the trim, and the routing stage gives
+them back. `make final views THREADS=14` at `2e7a678` from the clock routing
+stage on, in the build folder of the clean build `rebuild-11`
+(`freeze-04`, [record](runs/freeze_04.rst)), and then `make signoff
+THREADS=14 SIGNOFF_FLAGS=--record` there ended SIGNOFF PASS in `signoff-25`
+(27 checks), with all eight project checks passing; its figures are in
+`runs/signoff.csv`. Every target above is met. CI ended `ci: 11 passed, 0 failed` at `5e6186d`, before this change, in a fresh clone with an empty `HOME` (1,091 s). Open for release 1.3:
 
-- Clock nets are not held after the trim: in `rebuild-11` signal routing changed 35 of 2,306 by shape (`make check-clock-freeze`, a listed miss in `tb/pending`). Routing with the clock nets held (`HOLD_CLOCK_NETS=1`) did not converge in `freeze-01` and `freeze-02`, since clock wires from the clock routing stage cover the only access of some signal pins ([clock freeze](runs/clock_freeze.rst)). The final taps (19.0 to 31.4 ps at SS) stay inside 10 to 40 ps.
+- No clean build of `2e7a678` from an empty build folder was run: `freeze-04` took the stages through global routing from `rebuild-11` (a fresh clone of `a5b0f11` with an empty folder, whose design, constraint and flow files for those stages equal `2e7a678`'s), by content checksum.
 - The `--release` run is not done, so release 1.3 has no row in the release table.
 - The ECO was not run twice on release 1.3's routed database.
 - Hold at FF is met by 3.73 ps, on the port path from `wload_tdata[32]`, less than release 1.2's 5.33 ps.
+- Where the trim changes a cell, the routing stage routes that cell's signal nets beside clock wires that did not give way to them, which no build has exercised; `make check-clock-freeze` would show a clock net that then moved.
 
 Release 1.2 is signed off: `make signoff THREADS=14 SIGNOFF_FLAGS=--record`
 from a clean checkout with an empty build folder (`rebuild-09`) ended
