@@ -1047,3 +1047,14 @@ that decided something.
      - 
      - 62.3% placed
      - ``freeze_04.rst``
+   * - ``eco-13``
+     - ``freeze-04``'s ``7_route.odb``, ``flow/eco.tcl`` at ``2e7a678``, 14 threads, step checksums
+     - the ECO a second time: ``7_2_eco.odb`` equal to ``freeze-04``'s byte for byte (``863695d5...``), 72 nets, 0 router violations, 0 clock nets changed
+     - +5.7
+     - 0
+     - +5.0
+     - 
+     - 0
+     - 
+     - 
+     - ``eco_repeat.rst``

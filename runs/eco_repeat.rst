@@ -91,6 +91,21 @@ compared; scan-input hold wrote the same checksum as hold repair because it
 added no buffer. The comparison is at one thread count (14); the ECO was
 not run at another.
 
+Two runs of release 1.3's ECO from one routed database
+------------------------------------------------------
+
+``freeze-04`` ran the ECO once inside the build, at 14 threads, on its
+routed database (``7_route.odb``, SHA-256 ``0ce602bb...``) and wrote
+``7_2_eco.odb`` with SHA-256 ``863695d5...``. ``eco-13`` ran the same script
+(``flow/eco.tcl`` at ``2e7a678``, routing in its own session) a second time,
+at 14 threads, on the same file, with ``STEP_CHECKSUM_DIR`` set
+(``eco_repeat/eco_13_checksums.txt``). Its nine steps ended on
+``863695d5...``, the same database byte for byte, with the same summary: 72
+nets rerouted, no neighbour net, 0 router violations, 0 of 2,306 clock nets
+changed, setup -12.0 to +5.7 ps at SS and hold +2.4 to +5.0 ps at FF. It
+took about 20 minutes and 26.3 GB. As in ``eco-12``, only the end of the
+two runs is compared, since the first wrote no step checksums.
+
 What is open
 ------------
 

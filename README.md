@@ -73,7 +73,7 @@ project's checks ran in the same `make signoff`.
 | Hold cells, by `make hold-cells` | goal: at most 7,800 | 15,787 (`baseline-1.1`) | 2,849 (`rebuild-09`) | 2,307 |
 | Gated core_clk registers at SS, mean and spread | spread well under 120 ps | 501.5 ps, 113.1 ps (`baseline-1.1`) | 441.8 ps, 78.9 ps; all registers 96.6 ps (`rebuild-09`) | 403.9 ps, 77.1 ps; all registers 82.9 ps |
 | Post-route ECO's nets | only nets of changed cells | 128,262 (`rebuild-07`) | 111, all of changed cells, no neighbour's, no clock net (`rebuild-09`) | 72, all of changed cells, no neighbour's, no clock net |
-| ECO repeats from one routed database | equal databases | no (`eco-09`) | yes at 14 threads (`eco-12`, on `rebuild-08`) | not run |
+| ECO repeats from one routed database | equal databases | no (`eco-09`) | yes at 14 threads (`eco-12`, on `rebuild-08`) | yes at 14 threads (`eco-13`, on `freeze-04`) |
 | Spare plan: 64 groups of 16, reach, ties, chains | 30 um, 24 loads | none | none | met: 24.19 um, 12 to 17 loads |
 | Clock nets changed after the trim, by shape | none | not measured | 48 of 2,326 (`rebuild-09`) | none of 2,306 |
 | `scan_en` to SE pins and clock gate test enables in shift, 3 ns budget | >= 0 at SS and FF | not timed | not timed | setup +6.19 ns at SS, 0.52 ns from the pin to the worst path's load; hold met (the mode's worst hold, +3.73 ps, is on another port) |
@@ -110,11 +110,14 @@ stage on, in the build folder of the clean build `rebuild-11`
 (`freeze-04`, [record](runs/freeze_04.rst)), and then `make signoff
 THREADS=14 SIGNOFF_FLAGS=--record` there ended SIGNOFF PASS in `signoff-25`
 (27 checks), with all eight project checks passing; its figures are in
-`runs/signoff.csv`. Every target above is met. CI ended `ci: 11 passed, 0 failed` at `5e6186d`, before this change, in a fresh clone with an empty `HOME` (1,091 s). Open for release 1.3:
+`runs/signoff.csv`. Every target above is met. The ECO, run a second
+time at 14 threads on `freeze-04`'s routed database with step checksums
+(`eco-13`, [record](runs/eco_repeat.rst)), wrote the same database byte for
+byte; it was not run at another thread count. CI ended `ci: 11 passed, 0 failed` at
+`0283420` in a fresh clone with an empty `HOME` (747 s). Open for release 1.3:
 
 - No clean build of `2e7a678` from an empty build folder was run: `freeze-04` took the stages through global routing from `rebuild-11` (a fresh clone of `a5b0f11` with an empty folder, whose design, constraint and flow files for those stages equal `2e7a678`'s), by content checksum.
 - The `--release` run is not done, so release 1.3 has no row in the release table.
-- The ECO was not run twice on release 1.3's routed database.
 - Hold at FF is met by 3.73 ps, on the port path from `wload_tdata[32]`, less than release 1.2's 5.33 ps.
 - Where the trim changes a cell, the routing stage routes that cell's signal nets beside clock wires that did not give way to them, which no build has exercised; `make check-clock-freeze` would show a clock net that then moved.
 
