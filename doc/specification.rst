@@ -478,7 +478,7 @@ database, which ``make check-clock-freeze`` compares shape by shape.
 Timing left after signal routing is closed by an ECO on the routed database,
 with the routing stage's parasitics, which runs these steps in order:
 
-- slew repair with a 10 ps margin,
+- slew repair with a 10% margin under the slew limit,
 - setup repair by sizing and Vt swaps with a 5 ps margin, then hold repair
   by buffers with a 5 ps margin,
 - a buffer beside every scan input with less than 5 ps of hold slack at
